@@ -1,0 +1,161 @@
+Hummock-HIST design review
+==========================
+
+The plan was read against the requirements by engineers who had no part in it, working concrete
+cases through it by hand from the kit's Liberty and LEF figures. No simulation or layout was run for
+the review. A second reading of the plan added cases R14 to R19. Each row gives the failing case, its
+severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
+testbench's ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 5 pF of board load against 2.10 pF (16 mA pad) maximum capacitance and a 1.2 ns default
+       transition at the slow corner: the electrical check fails on all 12 outputs.
+     - high
+     - The board load stays. The output pads' outside pins are listed as macro pins with that
+       reason and held to the pad tables' range (16 mA pad: 3.4 ns, about 2.1 ns transition).
+     - sign-off ``electrical`` in every mode; the reason under the macro pin entry of the sign-off
+       configuration
+   * - R2
+     - ``ret_ready`` round trip: ret_clk pad 3.4 ns, 4.0 ns input delay, input pad 0.76 ns, OCV,
+       uncertainty and setup leave 0.2 to 0.3 ns, while a gate after the pad needs 0.5 to 0.7 ns.
+     - high
+     - ``ret_ready`` goes straight into a flop. A byte moves two edges after ready is shown, and
+       the receiver keeps room for two bytes.
+     - ``ret_ready`` run (random ready, every byte and the two-byte allowance checked); sign-off
+       ``slack`` on ``ret_ready`` at the slow corner
+   * - R3
+     - Floorplan at 53%: core 1,878 um, east column 350 + 4 x 336.46 + 2 x 90 = 1,875.8 um; at
+       0.60 mm2 of cells it overlaps by 7.5 um.
+     - high
+     - Channels derived from the core side, pair channel at least 70 um; below about 0.56 mm2 of
+       cells the floorplan is redesigned before placement.
+     - floorplan check in CI (utilization, keep-out, macro spacing); the first placed run's record
+   * - R4
+     - Link FIFO sides reset apart: a datapath reset with both pointers at 100 sets the read pointer
+       to 0 and replays 100 entries; a link reset alone reads 28 stale entries; Gray pointers jump
+       several bits.
+     - high
+     - One reset unit: either reset clears both sides, each side leaves reset after seeing the
+       other's pointer at zero, and writes are dropped and counted while the datapath is in reset
+       or clearing.
+     - ``resets`` run (each reset alone in mid-traffic, at its minimum length); event conservation
+       check in every run
+   * - R5
+     - BIST started while filling: functional accesses stop for 34,816 cycles, up to 14,848 events
+       vanish and the drain reads March data; afterwards the facet table holds March data.
+     - high
+     - A start is accepted only with the link, datapath and return port held in reset. Memory
+       enables stay low a cycle around every ``A_BIST_EN`` change. BIST clears ``TABLE_LOADED``,
+       and events are dropped and counted until the table is written again.
+     - ``bist`` run (start refused under traffic, full pass, traffic after BIST)
+   * - R6
+     - Return back-pressure: with 8-shot pixels and ``ret_ready`` low the return FIFO is full after
+       three pixels, and the drain either stalls past 2,400 cycles or sends a pixel with missing
+       columns.
+     - high
+     - The readout checks for 33 free returns before a drain; without them it drains and clears on
+       time, sends nothing and counts the pixel lost.
+     - ``backpressure`` run (``drain_cycles`` within 2,400, lost pixels counted, no partial pixel)
+   * - R7
+     - A facet cache miss costs a 33-cycle reload: the first facet after a reset, or one out of
+       sequence, followed by a 128-event single-bank shot, writes its last increment near cycle 303.
+     - medium
+     - Demand lookup in the table SRAM at one event a cycle while the cache fills.
+     - ``pixels`` run (shots after a reset and after an out-of-sequence facet); ``shot_cycles`` at
+       most 300
+   * - R8
+     - In-flight merge without the buffer tag: the last operation of pixel n on word W is in flight
+       when the first event of pixel n + 1 hits W, and the event is added into pixel n's buffer.
+     - high
+     - In-flight operations match on tag and word.
+     - bank pipeline Murphi model; ``pixels`` run with a stationary target across pixel boundaries
+   * - R9
+     - SPI write lost when chip select rises 20 ns after the last edge, which resets the write
+       request before the core's synchronizer samples it at 21.7 to 31.7 ns.
+     - high
+     - Completed-write flops are not reset by chip select and are taken by a toggle handshake. A
+       write takes effect within 12 ``clk`` cycles of the last edge.
+     - ``spi`` run (chip select at its earliest rise in every phase of ``clk``, then read back)
+   * - R10
+     - Return-port reset after byte 3 of a return: the FIFO loses four returns, the host sees
+       ``ret_last`` on the 11th byte and columns under the wrong header.
+     - high
+     - The reset takes effect at a return boundary, and after it the readout skips to the next
+       pixel, so the first return out is a header. Every column return carries its elevation.
+     - ``resets`` run (return reset in mid-traffic, framing and headers checked after release)
+   * - R11
+     - The IR workload understates the peak: 128-event shots keep the filling SRAMs busy 64 of 300
+       cycles, about 49 mW of SRAM power against 81 mW at the true peak.
+     - high
+     - The power window keeps the link at two events a cycle over all banks while the other buffer
+       drains.
+     - ``workload`` run as the power workload; sign-off ``power`` and ``ir``
+   * - R12
+     - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about 150 inputs per bank;
+       read data is timed from ``A_CLK`` only, so with ``A_CLK`` stopped in BIST the 640 read-data
+       registers would be untimed.
+     - medium
+     - One delay cell per SRAM input budgeted; ``A_CLK`` and ``A_BIST_CLK`` on the same gated
+       clock in every mode.
+     - sign-off ``slack`` hold at both corners; ``constrained`` in the ``bist`` mode
+   * - R13
+     - Pin position formula: ``A_DOUT[63]`` lies at 773.6 um, not 718.7 um.
+     - low
+     - The upper half lies 55 um further out; the floorplan reads pin positions from the LEF.
+     - floorplan script
+   * - R14
+     - The two return-port rules contradict each other. With ``ret_ready`` registered, bytes still
+       arrive for two edges after the receiver lowers it, and a receiver built to "a byte moves
+       where valid and ready are both high" would ignore them.
+     - high
+     - A transfer is every ``ret_clk`` edge with ``ret_valid`` high, whatever ``ret_ready`` shows;
+       ``ret_ready`` is a permission that takes effect two edges later.
+     - ``ret_ready`` run (the receiver takes every byte with valid high and checks the two-edge
+       bound)
+   * - R15
+     - A full link FIFO or a link reset loses the facet strobe, so a whole facet is corrected with
+       the previous facet's table; a lost shot strobe puts an extra shot into a pixel.
+     - high
+     - With fewer than four free entries only the events of a cycle are dropped, and its strobes
+       still enter the FIFO. After a link or datapath reset, events are dropped and counted until
+       the next facet strobe.
+     - ``shots`` run (FIFO overrun with strobes); ``resets`` run
+   * - R16
+     - "Two largest three-bin peaks" is undefined where windows overlap: bins 99 to 103 of 10, 60,
+       100, 60, 10 and a second target of 20, 40, 20 at 300 return 220 and 170 (one echo); a
+       one-pass picker with two registers loses the 50 of bins 10 to 16 (25, 0, 25, 0, 35, 0, 35).
+     - high
+     - The second peak is the largest window sharing no bin with the first, lowest start bin on a
+       tie. The picker keeps the best window, the best disjoint one and a running maximum three
+       bins behind.
+     - ``peaks`` run (both cases, ties)
+   * - R17
+     - A facet that starts in mid-pixel finds no free buffer: with 8-shot pixels and 100-shot facets
+       the new facet's first pixel is dropped every time.
+     - high
+     - Each facet has a pixel count; shots after its last full pixel are dropped and counted, so
+       the next facet starts in a free buffer. An early facet start closes the open pixel short.
+     - ``pixels`` run (facets of 100 shots with 12 pixels of 8)
+   * - R18
+     - The return-port reset never takes effect when the receiver has stopped in mid-return with
+       ``ret_ready`` low, so it has no finite minimum length and BIST cannot start.
+     - high
+     - The wait for a return boundary is bounded at 32 cycles, after which ``ret_valid`` falls and
+       the partial return is discarded by both sides. The next byte starts a header.
+     - ``resets`` run (return reset with ``ret_ready`` held low in mid-return)
+   * - R19
+     - March C- passes an SRAM with a missing address decode whose sense amplifier keeps the last
+       value read, since in every element the previous address read the expected value.
+     - high
+     - The second element is extended to (r0, w1, r1), so the previous read always differs from
+       the next expected value.
+     - BIST fault simulation with a missing address that holds the last output

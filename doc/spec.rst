@@ -1,0 +1,279 @@
+Hummock-HIST specification
+==========================
+
+Hummock-HIST is the receive processor of an industrial polygon-mirror lidar. It sits beside a
+32-pixel SPAD line sensor, takes its photon timestamps on a two-lane link, builds a range histogram
+of every output column for each pixel of the scan, and returns the two strongest peaks of every
+column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and about 30,000 cells, clocked at
+100 MHz. We lay it out flat as one level named ``hummock``.
+
+What is seen at the pins and in the registers is given in the Hummock-HIST interface. This note is
+the plan behind it: units, memories, clocks, modes, floorplan and the budgets that size them.
+
+Data flow
+---------
+
+Events arrive on two lanes, cross into the core clock through an asynchronous FIFO, are corrected
+for the mirror facet and are steered to four banks by elevation. Each bank merges increments in a
+queue and updates one 64-bit word (four 16-bit bins) of its SRAM by read, add and write. Buffer 0
+and buffer 1 alternate. While the write side fills one, the readout drains and clears the other and
+sends the peaks out through the return FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - Link receiver
+     - ``link_rx``
+     - link_clk
+     - registers both lanes, the shot strobe and the facet start at the pads, counts link drops
+   * - Link FIFO
+     - ``link_fifo``
+     - link_clk to clk
+     - 64 entries of both lanes and the strobes, Gray pointers, one reset unit for both sides
+   * - Facet correction
+     - ``facet_correct``
+     - clk
+     - facet table SRAM, caches for the current and the next facet, elevation remap and bin offset
+   * - Shot sequencer
+     - ``shot_seq``
+     - clk
+     - counts shots per facet, forms pixels, tags events with their buffer, sends the close token
+   * - Write crossbar
+     - ``write_xbar``, ``bank_queue``
+     - clk
+     - routes two events a cycle to four bank queues, merges increments to one word
+   * - Histogram bank
+     - ``hist_bank``
+     - clk
+     - read, add and write pipeline of one bank, for both of its SRAMs
+   * - Readout
+     - ``readout``, ``peak_pick``
+     - clk
+     - drains and clears the closed buffer, picks two peaks per column, formats returns
+   * - Return port
+     - ``ret_fifo``, ``ret_tx``
+     - clk
+     - two-port SRAM FIFO, byte serializer, forwarded clock
+   * - Control
+     - ``spi_slave``, ``reg_file``
+     - spi_sclk, clk
+     - SPI mode 0 target and the register file
+   * - Memory test
+     - ``mbist``, ``bist_collar``
+     - clk
+     - March sequencer and one collar at each SRAM
+   * - Clocks and resets
+     - ``clk_rst``
+     - all
+     - reset synchronizers, test clock muxes
+
+``hummock`` holds the pads and ``hummock_core``. SRAMs, clock gates, clock muxes and synchronizers
+stand behind wrappers (``sram_*``, ``cell_clock_gate``, ``cell_clock_mux``, ``cell_sync``).
+
+A bank is ``elevation[1:0]``, a word is ``{elevation[4:2], bin[8:2]}`` and the bin within the word
+is ``bin[1:0]``. One buffer is thus 32 elevations of 512 bins, spread over four 1024-word SRAMs.
+
+Throughput budget
+-----------------
+
+A single-port SRAM needs a read and a write for each increment, so one bank retires at most one
+increment every two cycles. Two operations are kept in flight in the pattern read, read, write,
+write. An increment leaves the queue head in cycle 0, is read at the edge that ends it, its data is
+registered at the SRAM one edge later, and it is written back at the third edge.
+
+- A shot of 128 events that all fall in one bank at distinct words takes 256 bank cycles. With
+  about 10 cycles from the pins to the bank, the last increment is written near cycle 270, against
+  the 300-cycle shot period.
+- At two events a cycle the 128 events arrive in 64 cycles while the bank retires 32. About 96
+  events must wait, so the link FIFO holds 64 entries of both lanes and the bank queue the rest.
+- A closed buffer is drained by reading each word and writing zero in the next cycle, all four
+  banks at once: 2,048 cycles plus the pipeline, against 2,400.
+- A pixel gives one header and 32 column returns of 8 bytes, 264 cycles of the return port. The
+  return FIFO holds 128 returns.
+
+The testbench prints these as ``FIGURE shot_cycles``, ``FIGURE drain_cycles`` and ``FIGURE
+peak_lost_events``, and the specification's limits bound their maxima at 300, 2,400 and 0.
+
+Buffer ownership
+----------------
+
+Each buffer is filling, closing, draining or free. At a pixel boundary the shot sequencer tags
+later events with the other buffer and puts a close token behind the last event of the old pixel
+into all four queues. The queue never merges across tags or across a close token. When all four
+banks have written back everything ahead of the token, the readout takes the buffer. If the other
+buffer is not free when a pixel starts, the whole pixel is dropped and counted, and the next pixel
+tries again. Before the readout takes a closed buffer it checks for 33 free returns in the return
+FIFO. Without them it still drains and clears the buffer in the usual time, sends nothing and counts
+the pixel lost, so the drain never waits for the port. After any reset of the datapath, both
+buffers are cleared before the first event is accepted.
+
+A new increment whose tag and word match an operation already in flight merges into that operation
+until its add cycle. The tag must be part of that match, since the first events of a new pixel
+often hit the word that the old pixel's last operation holds. This count merge lies on the critical
+path, from the registered read data through lane select, count merge, the four saturating adders
+and the write mux into the SRAM's data input.
+
+The ownership messages and the bank pipeline are checked by two Murphi models, and their findings
+are rules of this section.
+
+Facets and pixels
+-----------------
+
+The facet table SRAM (256 x 16) holds for each facet and column a valid bit, a 5-bit elevation and a
+signed 10-bit bin offset. The current facet's 32 entries and the next facet's are kept in two
+caches. The next facet's cache is loaded in the background during the current facet. When a facet
+arrives out of sequence, or first after a reset, each event looks its entry up in the table SRAM at
+one a cycle and fills the cache on the way, so that no shot waits for a whole reload of 33 cycles.
+
+Each facet has its own ``SKIP``, ``SHOTS`` and ``PIXELS`` settings, so that the pixels of every
+facet cover the same angles. Shots outside the facet's pixels are dropped and counted. Without a
+pixel count, a facet that starts in mid-pixel would close a short pixel while the other buffer
+still drains, and the first pixel of the new facet would be lost every time.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - clock to output, slow
+   * - ``u_bank{0..3}_buf{0,1}``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.5 x 336.5
+     - 7.58 ns
+   * - ``u_facet_ram``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 236.8 x 118.8
+     - 5.30 ns
+   * - ``u_ret_ram``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.8 x 137.0
+     - 5.57 ns
+
+Read data leaves an SRAM late in the cycle, so every output is registered in a flop at the macro's
+pins, with no logic ahead of it. All pins lie on one long edge on Metal2, with the address and
+controls in the middle. At the slow corner the SRAM inputs need 0.85 to 1.05 ns of hold, so we
+budget one delay cell for each of the roughly 150 inputs of every bank SRAM. ``A_DLY`` is tied
+high. The write masks are all ones in every mode. ``A_CLK`` and ``A_BIST_CLK`` take the same gated
+clock in every mode, because the Liberty times read data from ``A_CLK`` only.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns, 40 ns in shift
+     - core, BIST, return
+   * - ``link_clk``
+     - pad ``link_clk``
+     - 10 ns
+     - asynchronous to ``clk``
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 40 ns
+     - asynchronous, runs only during a frame
+   * - ``ret_clk``
+     - generated on port ``ret_clk`` from ``clk``
+     - 10 ns
+     - forwarded with the return data
+
+The modes are ``func``, ``shift`` and ``bist``, one SDC each over shared files of clocks and
+interfaces. In ``shift`` the test muxes clock every domain from ``clk`` at 25 MHz. In ``bist`` the
+functional interfaces keep their budgets and the SRAMs run from their BIST ports at 100 MHz.
+
+``rst_n`` asserts every domain at once and is released through a synchronizer in each free-running
+domain. Control bits give separate resets of the link domain, the datapath and the return port, and
+``spi_cs_n`` high resets the SPI frame logic, since ``spi_sclk`` does not run between transfers.
+Either the link or the datapath reset resets both sides of the link FIFO, and each side leaves reset
+only after it has seen the other's pointer at zero. The effects and minimum lengths of every reset
+are in the Hummock-HIST interface, section Resets.
+
+The ``ret_ready`` round trip leaves no room for a same-edge decision. The pad's 3.4 ns into 5 pF,
+the 4.0 ns input delay, the input pad and the margins leave 0.2 to 0.3 ns, while a gate after the pad
+needs 0.5 to 0.7 ns. ``ret_ready`` therefore goes straight into a flop, and it grants the byte two
+edges later.
+
+Test
+----
+
+Full scan has eight chains of equal length. Chain k enters on ``link_a_data[k]`` and leaves on
+``ret_data[k]`` when ``test_mode`` is high. Chains are stitched by placement from west to east. A
+lockup latch goes where a chain changes clock tree, and no chain ends on a synchronizer's first
+stage. Clock gates take ``scan_en`` on their test enable.
+
+The BIST runs an extended March C- with a solid background on every SRAM:
+up (w0); up (r0, w1, r1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The extra read in the
+second element makes an address with a missing decode visible even when the sense amplifier holds
+the last value read, because the value read before it then always differs from the one expected.
+Then, for each background j in which bit i equals bit j of i, it runs a write, a read and write of
+the complement, and a read. The March elements catch wrong, missing and double address decode and
+stuck cells. The backgrounds make every pair of data bits differ, so a bridge between two bits or
+lines shows as a mismatch. The two-port FIFO is tested through both ports. A central sequencer
+broadcasts address, operation and background, and each SRAM's collar makes its data, compares its
+output and keeps a fail flag and the first failing address. All ten SRAMs run together over 1,024
+addresses, and the small ones ignore the addresses they lack: 35 operations an address give about
+36,000 cycles.
+
+Floorplan
+---------
+
+We size the core so that standard cells, scan flops included, fill 53% of the core area left after
+the macros and the keep-out. With about 0.62 mm2 of cells the core is near 1,878 um square and the
+die near 2.6 mm. The channels follow from the core side. A pair channel is (side - 350 - 1,346 -
+gaps) / 2, about 80 um, and the central one is side - 1,569 - gaps, about 300 um. A pair channel
+needs at least 70 um for its 45,000 um2 of cells, so below about 0.56 mm2 of cells this arrangement
+no longer fits at 53% and the floorplan is redesigned before placement.
+
+- The eight banks form four pairs. In a pair the buffer-0 SRAM sits above the buffer-1 SRAM, pins
+  facing a channel of about 80 um. That channel holds the bank's pipeline, the read data registers
+  of both SRAMs, the peak picker and both BIST collars, so the 64-bit data never leaves it. Only the
+  increment commands, about 40 wires, come from the centre.
+- Two pairs stand on the west and two on the east, with a vertical channel of about 300 um between
+  them for the crossbar, the queues and the readout formatter.
+- The 350 um keep-out takes the northeast corner of the core, with no rows, cells, wires or straps.
+  It is held for the next revision's process monitor and pushes the upper east pair down against
+  the lower one.
+- A strip along the north holds the link receiver and FIFO, the facet SRAM and correction, and the
+  return FIFO SRAM. SPI and the BIST sequencer sit at the south end of the central channel, and the
+  return serializer at the east end of the upper east pair's channel, next to the return pads.
+
+Link pads go on the west and north edges and the return port on the east. SPI, clocks, reset and
+test go on the south. There are 57 signal pads, six each of core supply and ground, and four each of
+I/O supply and ground.
+
+Power
+-----
+
+The core grid runs TopMetal1 vertically and TopMetal2 horizontally from a ring of both around the
+core, with Metal1 rails under the cells. Over each SRAM, Metal5 stripes cross its Metal4 supply pins
+and join TopMetal1. Signals stay on Metal1 to Metal5.
+
+The requirement limits static drop to 2% per rail at 1.25 times the peak workload. Static drop
+scales with current, so this is 1.6% at the workload itself, which is the specification's limit.
+The workload keeps the link at two events a cycle over all columns for the whole power window while
+the previous pixel drains, so every bank SRAM is accessed in every cycle of the window. A window of
+128-event shots would show only about half of that SRAM current. Decap covers at least three
+quarters of the empty row area and goes in before detailed routing. Spare groups total 2% of the
+instances, and every cell lies within 150 um of one.
+
+Sign-off
+--------
+
+The sign-off configuration includes the specification's limits: kit, the cell ceiling, clocks and
+port budgets by mode, the IR limit, the signal and supply layers, density, and the throughput goals.
+The project's own scripts measure what the sign-off command does not: utilization, the keep-out,
+decap cover, spare reach, clock skew and insertion delay, scan chains and the BIST's fault cover.
