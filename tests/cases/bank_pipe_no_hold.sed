@@ -1,0 +1,1 @@
+s/^  HOLD_SECOND_ISSUE: true;/  HOLD_SECOND_ISSUE: false;/

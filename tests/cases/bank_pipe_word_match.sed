@@ -1,0 +1,1 @@
+s/^  MATCH_TAG: true;/  MATCH_TAG: false;/
