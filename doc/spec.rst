@@ -117,8 +117,26 @@ often hit the word that the old pixel's last operation holds. This count merge l
 path, from the registered read data through lane select, count merge, the four saturating adders
 and the write mux into the SRAM's data input.
 
-The ownership messages and the bank pipeline are checked by two Murphi models, and their findings
-are rules of this section.
+The ownership messages and the bank pipeline are checked by two Murphi models. They fixed these
+rules, which the RTL follows:
+
+- Buffers are filled strictly in turn, and the readout takes them in the same turn. After a reset
+  the readout clears both buffers, and the sequencer fills buffer 0 first.
+- The close token enters all four queues in one cycle, so a pixel boundary stalls until every queue
+  has a free entry. In a boundary cycle the token is queued ahead of both lanes, which carry the new
+  tag.
+- The readout keeps a closed flag per bank and buffer, and takes a buffer only when all four are
+  set. The room for 33 returns is decided once, when the buffer is taken.
+- A bank frame is four cycles. Slot A issues in cycle 0 and is written at the end of cycle 2, slot B
+  issues in cycle 1 and is written at the end of cycle 3. The close token leaves the head only in an
+  issue cycle with no operation in flight, and the bank reports the buffer closed in that cycle.
+- An increment is matched first against the operations in flight (tag and word, until the add
+  cycle), then against queue entries behind the newest token, and only then takes a new entry. A
+  merge stops at the count maximum, and the increment then takes a new entry.
+- The head is held out of slot B while its tag and word match slot A. Otherwise a word split over
+  two entries by the count maximum is read in slot B before slot A has written it.
+- A cycle's input is accepted whole or stalled whole. Two lanes that hit one word merge as if lane A
+  came first.
 
 Facets and pixels
 -----------------
