@@ -1,0 +1,70 @@
+// Memory test collar of one SRAM, which makes its data, checks its reads and keeps the result.
+module bist_collar
+  import hummock_pkg::*;
+#(
+  parameter int WIDTH      = 64,
+  parameter int DEPTH_BITS = 10
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  bist_bus_t        bist,
+  input  logic [WIDTH-1:0] rdata,
+  output logic             access,     // BIST access inside this SRAM
+  output logic [WIDTH-1:0] wdata,
+  output logic             fail,
+  output logic [9:0]       fail_addr
+);
+
+  function automatic logic [WIDTH-1:0] pattern(input logic solid, input logic [2:0] background,
+                                               input logic invert);
+    logic [WIDTH-1:0] word;
+    for (int i = 0; i < WIDTH; i++) begin
+      word[i] = !solid && ((i >> background) & 1) != 0;
+    end
+    return word ^ {WIDTH{invert}};
+  endfunction
+
+  function automatic logic in_depth(input logic [9:0] location);
+    return (location >> DEPTH_BITS) == 10'd0;
+  endfunction
+
+  // WRITE SIDE
+  assign access = bist.men && in_depth(bist.addr);
+  assign wdata  = pattern(bist.solid, bist.background, bist.invert);
+
+  // COMPARE
+  // The compare is registered ahead of the result flags, because the check fields arrive over
+  // long wires from the sequencer.
+  logic             compare;
+  logic             mismatch;
+  logic [9:0]       compare_addr;
+  logic [WIDTH-1:0] expected;
+
+  assign expected = pattern(bist.check_solid, bist.check_background, bist.check_invert);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare      <= 1'b0;
+      mismatch     <= 1'b0;
+      compare_addr <= '0;
+    end else begin
+      compare      <= bist.check && in_depth(bist.check_addr);
+      mismatch     <= rdata != expected;
+      compare_addr <= bist.check_addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail      <= 1'b0;
+      fail_addr <= '0;
+    end else if (bist.clear) begin
+      fail      <= 1'b0;
+      fail_addr <= '0;
+    end else if (compare && mismatch && !fail) begin
+      fail      <= 1'b1;
+      fail_addr <= compare_addr;
+    end
+  end
+
+endmodule
