@@ -2,7 +2,7 @@
 module hist_core
   import hummock_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 4
 ) (
   input  logic        clk,
   input  logic        dp_rst_n,
