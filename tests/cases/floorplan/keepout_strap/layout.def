@@ -1,0 +1,14 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hummock ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2600000 2600000 ) ;
+ROW ROW_0 CoreSite 360000 360000 N DO 3916 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 360000 363780 FS DO 3916 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 360000 2236220 N DO 3186 BY 1 STEP 480 0 ;
+SPECIALNETS 1 ;
+    - VDD + USE POWER
+      + ROUTED TopMetal1 2200 + SHAPE STRIPE ( 2100000 360000 ) ( 2100000 2240000 ) ;
+END SPECIALNETS
+END DESIGN

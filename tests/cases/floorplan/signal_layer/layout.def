@@ -1,0 +1,14 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hummock ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 2600000 2600000 ) ;
+ROW ROW_0 CoreSite 360000 360000 N DO 3916 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 360000 363780 FS DO 3916 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 360000 2236220 N DO 3916 BY 1 STEP 480 0 ;
+NETS 1 ;
+    - stray ( u_a X ) ( u_b A ) + USE SIGNAL
+      + ROUTED TopMetal1 ( 500000 500000 ) ( 900000 * ) ;
+END NETS
+END DESIGN

@@ -1,0 +1,11 @@
+module hummock (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  sg13g2_dfrbpq_1 \u_core.only_reg  (
+    .CLK(clk),
+    .D(d),
+    .Q(q),
+    .RESET_B(1'b1)
+  );
+endmodule
