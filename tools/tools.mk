@@ -1,0 +1,67 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE TOOLS
+THREADS ?= 4
+SYNTHESIS = gatesyn
+LAYOUT = laypnr -threads $(THREADS) -exit
+SIMULATOR = poppy
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+view_lib = $(firstword $(wildcard $(PLATFORM_LIB)/$(1)) $(KIT_REF)/$(2)/$(1))
+SLOW_LIBS = $(call view_lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell/lib) \
+            $(call view_lib,sg13g2_io_slow_1p08V_3p0V_125C.lib,sg13g2_io/lib) \
+            $(foreach macro,$(MACROS),$(call view_lib,$(macro)_slow_1p08V_125C.lib,sg13g2_sram/lib))
+
+# SYNTHESIS
+BUILD_DIR ?= build/hummock
+$(BUILD_DIR)/synth.inputs: tools/synth.tcl
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
+	THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl $(BUILD_DIR) $(TOP) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(LOG_DIR)/synth.log; cat $(BUILD_DIR)/synth.stats
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below. Scan is held off by scan_en and test_mode at 0.
+EQCHECK_DIR = $(BUILD_DIR)/eqcheck
+EQCHECK_WALL ?= 1800
+
+# The checker reads a pad as a box, which would stop scan_en and test_mode at the pad. Both sides therefore
+# take the pads as plain wires, and the macros stay boxes compared at their pins.
+EQCHECK_LIBS = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
+
+equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
+	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+	printf '%s\n' 'module sg13g2_IOPadIn (input pad, output p2c); assign p2c = pad; endmodule' \
+	  'module sg13g2_IOPadOut16mA (input c2p, output pad); assign pad = c2p; endmodule' > $(EQCHECK_DIR)/in/pads.v
+	printf '%s\n' $(foreach pad,Vdd Vss IOVdd IOVss,'module sg13g2_IOPad$(pad) (); endmodule') > $(EQCHECK_DIR)/supply_pads.v
+	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --all-boxes \
+	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/reference.v \
+	  $(EQCHECK_DIR)/in/pads.v $(EQCHECK_DIR)/supply_pads.v $(RTL_FILES) \
+	  > $(LOG_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1; }
+	cp -r $(BUILD_DIR)/synth_stages $(EQCHECK_DIR)/in/stages
+	cp $(BUILD_DIR)/place.v $(EQCHECK_DIR)/in/place.v
+	sed -e 's|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),"$(lib)",)|; s|,]|]|' \
+	  -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -5 eqcheck.log; exit $$status
+
+# SIMULATION
+SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
+
+# The RTL runs without delays, so the SRAM models' timing checks are turned off.
+sim:
+	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) -nospecify \
+	  --top $(BENCH_TOP) --threads $(THREADS) $(BENCH_PLUSARGS)
+
+.PHONY: equivalence sim tools-check
+
+# TOOL CHECK
+# Every tool is part of the machine image; a missing one fails the run.
+tools-check:
+	@for tool in $(SYNTHESIS) laypnr eqcheck $(SIMULATOR) signoff verilator python3; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
