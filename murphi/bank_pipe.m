@@ -59,7 +59,7 @@ var
   second_issue_held: boolean;
   entry_split: boolean;
 
--- HELPERS
+-- FUNCTIONS
 
 procedure ClearOperation(var op: Operation);
 begin
