@@ -24,3 +24,7 @@ model:
 # FULL SIGN-OFF
 signoff:
 	signoff run $(CONFIG) -j $(THREADS)
+
+# PICTURES
+doc/figures/placed.png: build/hummock/place.def scripts/layout_picture.tcl
+	DEF=$< PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > build/hummock/logs/picture.log 2>&1
