@@ -86,7 +86,8 @@ module clk_rst (
     end
   end
 
-  assign link_assert_n = rst_n_pad && !link_request;
+  // The request is a scan flop, so test mode takes the reset from the pad alone.
+  assign link_assert_n = test_mode ? rst_n_pad : rst_n_pad && !link_request;
 
   cell_sync u_link_rst_sync (
     .clk   (link_clk),

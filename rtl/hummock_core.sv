@@ -106,7 +106,8 @@ module hummock_core
     .dp_accepting (dp_accepting),
     .rd_beat      (fifo_beat),
     .rd_valid     (fifo_valid),
-    .rd_ready     (fifo_ready)
+    .rd_ready     (fifo_ready),
+    .test_mode    (test_mode)
   );
 
   // FACET CORRECTION

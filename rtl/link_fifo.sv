@@ -13,12 +13,15 @@ module link_fifo
   input  logic       dp_accepting,
   output link_beat_t rd_beat,
   output logic       rd_valid,
-  input  logic       rd_ready
+  input  logic       rd_ready,
+  input  logic       test_mode
 );
 
   // RESET UNIT
   // Either reset clears both sides at once, and each side is released through its own synchronizer.
   logic either_rst_n;
+  logic wr_rst_sync_n;
+  logic rd_rst_sync_n;
   logic wr_rst_n;
   logic rd_rst_n;
 
@@ -28,15 +31,19 @@ module link_fifo
     .clk   (link_clk),
     .rst_n (either_rst_n),
     .d     (1'b1),
-    .q     (wr_rst_n)
+    .q     (wr_rst_sync_n)
   );
 
   cell_sync u_rd_reset_sync (
     .clk   (clk),
     .rst_n (either_rst_n),
     .d     (1'b1),
-    .q     (rd_rst_n)
+    .q     (rd_rst_sync_n)
   );
+
+  // Scan shifts through the synchronizers, so test mode takes the reset from the pad instead.
+  assign wr_rst_n = test_mode ? either_rst_n : wr_rst_sync_n;
+  assign rd_rst_n = test_mode ? either_rst_n : rd_rst_sync_n;
 
   // STORAGE
   link_beat_t entries [64];
