@@ -54,6 +54,10 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_st
              $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/verilog/$(macro).v)
 
 # The RTL runs without delays, so the SRAM models' timing checks are turned off.
+# Gate-level and own-check runs: four states, cells without their timing.
+SIM_RUN = $(SIMULATOR) sim --threads $(THREADS)
+SIM_NO_TIMING = -nospecify
+
 sim:
 	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) -nospecify \
 	  --top $(BENCH_TOP) --threads $(THREADS) $(BENCH_PLUSARGS)
