@@ -6,6 +6,7 @@ CONFIG := signoff/hummock.toml
 
 include tools/tools.mk
 include Makefile.flow
+include Makefile.checks
 
 .PHONY: test function model signoff
 
