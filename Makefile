@@ -12,7 +12,7 @@ include Makefile.checks
 
 # CI
 test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest
+      check-constraints-selftest checks
 
 # FUNCTION
 function:
