@@ -33,18 +33,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 10, "target_ns": 10},
-    {"port": "link_clk", "period_ns": 10, "target_ns": 10},
-    {"port": "spi_sclk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "hummock_tb",
-    "files": ["tb/hist_model.sv", "tb/hummock_tb.sv"],
+    "files": [
+      "tb/hist_model.sv",
+      "tb/hummock_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=worst +seed=2",
+      "+test=pixels +seed=3",
+      "+test=peaks +seed=4",
+      "+test=saturate +seed=5",
+      "+test=retport +seed=6",
+      "+test=spi +seed=7",
+      "+test=bist +seed=8",
+      "+test=resets +seed=9",
+      "+test=powerup +seed=10",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/hist_model.sv",
@@ -54,7 +86,18 @@
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
