@@ -191,9 +191,9 @@ module hist_bank
   assign idle = ~(|op_valid);
 
   // PIPELINE CHECKS
-  distinct_words : assert property (@(posedge clk)
+  distinct_words : assert property (@(posedge clk) disable iff (!dp_rst_n)
     !(op_valid[0] && op_valid[1] && op_tag[0] == op_tag[1] && op_word[0] == op_word[1]));
-  readout_owns : assert property (@(posedge clk)
+  readout_owns : assert property (@(posedge clk) disable iff (!dp_rst_n)
     !((pipe_read || pipe_write) && ro_select[pipe_tag]));
 
   // DRAIN DATA

@@ -124,15 +124,15 @@ module readout
 
   // OWNERSHIP CHECKS
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    closed_once : assert property (@(posedge clk)
+    closed_once : assert property (@(posedge clk) disable iff (!dp_rst_n)
       closed[bank] |-> !bank_closed[closed_tag[bank]][bank]);
-    closed_owned : assert property (@(posedge clk)
+    closed_owned : assert property (@(posedge clk) disable iff (!dp_rst_n)
       closed[bank] |-> !clearing && state[closed_tag[bank]] == CLOSING);
   end
 
-  fill_from_free : assert property (@(posedge clk)
+  fill_from_free : assert property (@(posedge clk) disable iff (!dp_rst_n)
     fill_start |-> !clearing && state[fill_buffer] == FREE);
-  close_from_filling : assert property (@(posedge clk)
+  close_from_filling : assert property (@(posedge clk) disable iff (!dp_rst_n)
     desc_valid |-> state[desc.buffer] == FILLING);
 
   assign buffer_free = clearing ? 2'b00 : {state[1] == FREE, state[0] == FREE};
