@@ -50,3 +50,5 @@ reason = "Scan flops and chain stitching are added by the layout flow after synt
 
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
