@@ -504,6 +504,7 @@ module hummock_tb;
   // Shots of 128 events that load one column, one bank or one word.
   task automatic test_worst();
     bit [15:0] events[$];
+    bit [15:0] perf_value;
     int column, bin;
     power_on();
     reg_write(FACETS, 1);
@@ -532,7 +533,28 @@ module hummock_tb;
       link_shot_events(s == 0, 0, events, 300);
     end
     link_strobe(0, 0, 10);
+    wait_idle();
+    check_counters();
 
+    // A bank retires at most one increment every two cycles, so 128 events at distinct words of one bank
+    // keep the datapath busy for at least 250 cycles; then every bank takes a burst on one word.
+    set_facet(0, 0, 1, 8);
+    for (int bank = 0; bank < 4; bank++) begin
+      reg_write(PERF_SHOT_MAX, 0);
+      events.delete();
+      for (int i = 0; i < 128; i++) events.push_back(event_word(bank, i * 4));
+      link_shot_events(bank == 0, 0, events, 400);
+      reg_read(PERF_SHOT_MAX, perf_value);
+      if (perf_value < 250 || perf_value + 7 > 300)
+        fail($sformatf("bank %0d: PERF_SHOT_MAX %0d for 128 events at distinct words", bank, perf_value));
+      if (int'(perf_value) + 7 > shot_cycles) shot_cycles = int'(perf_value) + 7;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      events.delete();
+      add_events(events, bank + 4, 37 + bank * 50, 128);
+      link_shot_events(0, 0, events, 300);
+    end
+    link_strobe(0, 0, 10);
     wait_idle();
     check_counters();
     if (shot_cycles > 300) fail($sformatf("shot retired after %0d cycles", shot_cycles));
@@ -573,6 +595,15 @@ module hummock_tb;
     for (int s = 0; s < 3; s++) link_shot_events(s == 0, 0, events, 300);
     // facet 2 skips its first two shots
     for (int s = 0; s < 2; s++) link_shot_events(s == 0, 2, events, 300);
+
+    // table writes in mid-facet must reach the current facet's cache and the next facet's
+    reg_write(TABLE_ADDR, 64 + 3);
+    reg_write(TABLE_DATA, entry(1, 17, 9));
+    reg_write(TABLE_ADDR, 4);
+    reg_write(TABLE_DATA, entry(1, 22, -9));
+    clocks(40);
+    for (int s = 0; s < 4; s++) link_shot_events(0, 2, events, 300);
+    for (int s = 0; s < 18; s++) link_shot_events(s == 0, 0, events, 300);
 
     wait_idle();
     check_counters();
@@ -659,6 +690,10 @@ module hummock_tb;
         link_beat(0, 0, i == 0, 1, event_word(2, (i * 8) % 512), 1, event_word(2, (i * 8 + 4) % 512));
       if (s == 0) model.open_pixel.tainted = 1;
     end
+
+    // a long overrun takes each lane's drop count past 16,384
+    for (int i = 0; i < 24000; i++)
+      link_beat(0, 0, 0, 1, event_word(2, (i * 8) % 512), 1, event_word(2, (i * 8 + 4) % 512));
     link_idle(600);
     reg_read(DROP_FULL, value);
     $display("%0d ns DROP_FULL %0d after the flood, %0d before", $time, value, full);
@@ -865,6 +900,20 @@ module hummock_tb;
     foreach (model.table_known[i]) model.table_known[i] = 0;
     reg_write(BIST_SELECT, 9);
     reg_expect(BIST_SELECT, 9, "BIST_SELECT");
+
+    // a second pass shows running and not done until it ends
+    reg_write(BIST_CTRL, 1);
+    reg_read(STATUS, status);
+    if (status[5] || !status[4]) fail($sformatf("STATUS %04h just after a second BIST start", status));
+    start = cycle;
+    do begin
+      reg_read(STATUS, status);
+      if (cycle - start > 45000) begin
+        fail($sformatf("second BIST not done after %0d cycles, STATUS %04h", cycle - start, status));
+        break;
+      end
+    end while (!status[5]);
+    if (status[3]) fail("second BIST failed");
 
     // traffic is dropped for the table until it is written
     reg_write(CONTROL, 0);
