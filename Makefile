@@ -16,7 +16,7 @@ test: tools-check function place report-place equivalence early check-floorplan 
 
 # FUNCTION
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # PROTOCOL MODELS
 model:
