@@ -30,7 +30,7 @@ testbench's ``+test=`` argument.
      - high
      - ``ret_ready`` goes straight into a flop. A byte moves two edges after ready is shown, and
        the receiver keeps room for two bytes.
-     - ``ret_ready`` run (random ready, every byte and the two-byte allowance checked); sign-off
+     - ``retport`` run (random ready, every byte and the two-byte allowance checked); sign-off
        ``slack`` on ``ret_ready`` at the slow corner
    * - R3
      - Floorplan at 53%: core 1,878 um, east column 350 + 4 x 336.46 + 2 x 90 = 1,875.8 um; at
@@ -38,7 +38,9 @@ testbench's ``+test=`` argument.
      - high
      - Channels derived from the core side, pair channel at least 70 um; below about 0.56 mm2 of
        cells the floorplan is redesigned before placement.
-     - floorplan check in CI (utilization, keep-out, macro spacing); the first placed run's record
+     - floorplan check in CI (utilization, keep-out, pair channels); the first placed run's record.
+       The cells came to 0.86 mm2 with scan, so the core grew to 1,993 um and the pair channel to
+       144 um
    * - R4
      - Link FIFO sides reset apart: a datapath reset with both pointers at 100 sets the read pointer
        to 0 and replays 100 entries; a link reset alone reads 28 stale entries; Gray pointers jump
@@ -64,20 +66,22 @@ testbench's ``+test=`` argument.
      - high
      - The readout checks for 33 free returns before a drain; without them it drains and clears on
        time, sends nothing and counts the pixel lost.
-     - ``backpressure`` run (``drain_cycles`` within 2,400, lost pixels counted, no partial pixel)
+     - ``retport`` run, back-pressure part (``drain_cycles`` within 2,400, lost pixels counted, no
+       partial pixel)
    * - R7
      - A facet cache miss costs a 33-cycle reload: the first facet after a reset, or one out of
        sequence, followed by a 128-event single-bank shot, writes its last increment near cycle 303.
      - medium
      - Demand lookup in the table SRAM at one event a cycle while the cache fills.
-     - ``pixels`` run (shots after a reset and after an out-of-sequence facet); ``shot_cycles`` at
-       most 300
+     - ``pixels`` run (the first facet after a reset, an out-of-sequence facet); ``worst`` run
+       (``shot_cycles`` at most 300, 128 events in each bank)
    * - R8
      - In-flight merge without the buffer tag: the last operation of pixel n on word W is in flight
        when the first event of pixel n + 1 hits W, and the event is added into pixel n's buffer.
      - high
      - In-flight operations match on tag and word.
-     - bank pipeline Murphi model; ``pixels`` run with a stationary target across pixel boundaries
+     - bank pipeline Murphi model (and its word-only variant, which fails); ``pixels`` run with a
+       stationary target across pixel boundaries
    * - R9
      - SPI write lost when chip select rises 20 ns after the last edge, which resets the write
        request before the core's synchronizer samples it at 21.7 to 31.7 ns.
@@ -98,7 +102,8 @@ testbench's ``+test=`` argument.
      - high
      - The power window keeps the link at two events a cycle over all banks while the other buffer
        drains.
-     - ``workload`` run as the power workload; sign-off ``power`` and ``ir``
+     - ``workload`` run as the power workload (two events a cycle, one per bank every two cycles,
+       while the previous pixel drains); sign-off ``power`` and ``ir``
    * - R12
      - SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner on about 150 inputs per bank;
        read data is timed from ``A_CLK`` only, so with ``A_CLK`` stopped in BIST the 640 read-data
@@ -119,7 +124,7 @@ testbench's ``+test=`` argument.
      - high
      - A transfer is every ``ret_clk`` edge with ``ret_valid`` high, whatever ``ret_ready`` shows;
        ``ret_ready`` is a permission that takes effect two edges later.
-     - ``ret_ready`` run (the receiver takes every byte with valid high and checks the two-edge
+     - ``retport`` run (the receiver takes every byte with valid high and checks the two-edge
        bound)
    * - R15
      - A full link FIFO or a link reset loses the facet strobe, so a whole facet is corrected with
@@ -128,7 +133,8 @@ testbench's ``+test=`` argument.
      - With fewer than four free entries only the events of a cycle are dropped, and its strobes
        still enter the FIFO. After a link or datapath reset, events are dropped and counted until
        the next facet strobe.
-     - ``shots`` run (FIFO overrun with strobes); ``resets`` run
+     - ``saturate`` run (FIFO overrun with strobes, the pixel boundaries still seen); ``resets``
+       run
    * - R16
      - "Two largest three-bin peaks" is undefined where windows overlap: bins 99 to 103 of 10, 60,
        100, 60, 10 and a second target of 20, 40, 20 at 300 return 220 and 170 (one echo); a
@@ -144,7 +150,7 @@ testbench's ``+test=`` argument.
      - high
      - Each facet has a pixel count; shots after its last full pixel are dropped and counted, so
        the next facet starts in a free buffer. An early facet start closes the open pixel short.
-     - ``pixels`` run (facets of 100 shots with 12 pixels of 8)
+     - ``pixels`` run (two facets of 100 shots with twelve pixels of eight, no pixel lost busy)
    * - R18
      - The return-port reset never takes effect when the receiver has stopped in mid-return with
        ``ret_ready`` low, so it has no finite minimum length and BIST cannot start.
@@ -158,4 +164,5 @@ testbench's ``+test=`` argument.
      - high
      - The second element is extended to (r0, w1, r1), so the previous read always differs from
        the next expected value.
-     - BIST fault simulation with a missing address that holds the last output
+     - BIST fault simulation (``make bist-faults``) with a missing address that holds the last
+       output, and its self-test, in which the plain element lets exactly that fault escape

@@ -563,6 +563,7 @@ module hummock_tb;
   // Stationary target across pixel and facet boundaries, facets in and out of order.
   task automatic test_pixels();
     bit [15:0] events[$];
+    bit [15:0] lost_before, lost_after;
     power_on();
     reg_write(FACETS, 3);
     set_facet(0, 1, 2, 8);
@@ -605,7 +606,17 @@ module hummock_tb;
     for (int s = 0; s < 4; s++) link_shot_events(0, 2, events, 300);
     for (int s = 0; s < 18; s++) link_shot_events(s == 0, 0, events, 300);
 
+    // facets of 100 shots with twelve pixels of eight: the four tail shots leave time for the drain,
+    // so the next facet's first pixel finds a free buffer
     wait_idle();
+    reg_read(LOST_BUSY, lost_before);
+    set_facet(1, 0, 12, 8);
+    set_facet(2, 0, 12, 8);
+    for (int facet = 1; facet <= 2; facet++)
+      for (int s = 0; s < 100; s++) link_shot_events(s == 0, facet, events, 300);
+    wait_idle();
+    reg_read(LOST_BUSY, lost_after);
+    if (lost_after != lost_before) fail($sformatf("%0d pixels lost busy with 100-shot facets", lost_after - lost_before));
     check_counters();
   endtask
 
