@@ -69,7 +69,15 @@ module clk_rst (
   end
 
   assign dp_rst_n     = test_mode ? rst_n_pad : dp_rst_q;
-  assign dp_accepting = dp_rst_n && !clearing;
+
+  // Registered, so that the link side's synchronizer sees one flop and never a glitch of the gate.
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      dp_accepting <= 1'b0;
+    end else begin
+      dp_accepting <= !clearing;
+    end
+  end
 
   // LINK RESETS
   // The request is registered so that the asynchronous reset it drives never glitches.
