@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at the slow corner in ``func`` and hold at the
+fast corner, in ns. Area is the standard-cell area of that stage in um2. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - wire-length placement
+     - global placement
+     - -4.604
+     - -2,101.4
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-23-first-place
+   * - timing-driven placement
+     - global placement
+     - +0.263
+     - 0
+     - -
+     - 0 (trial route)
+     - -
+     - 8.2% above wire-length
+     - 2026-12-23-first-place
+   * - CI run of commit 06f46bb
+     - global placement
+     - +0.372
+     - 0
+     - -
+     - -
+     - -
+     - 741,605 after synthesis
+     - CI log
