@@ -1,6 +1,5 @@
 set mode bist
 set here [file dirname [info script]]
-source /opt/signoff/sdc.tcl
 source [file join $here clocks.sdc]
 
 # MODE

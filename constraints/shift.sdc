@@ -1,6 +1,5 @@
 set mode shift
 set here [file dirname [info script]]
-source /opt/signoff/sdc.tcl
 source [file join $here clocks.sdc]
 
 # MODE

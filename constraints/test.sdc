@@ -3,7 +3,7 @@
 set shift_inputs [get_ports {link_a_data[*] link_a_valid link_b_data[*] link_b_valid link_shot link_facet
   ret_ready spi_cs_n spi_mosi rst_n scan_en test_mode}]
 set shift_outputs [get_ports {ret_data[*] ret_valid ret_last spi_miso}]
-set outside [at_mean_arrival clk]
+set outside [list -clock clk]
 set_input_delay {*}$outside -max 10.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max 10.0 $shift_outputs

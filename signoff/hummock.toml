@@ -18,6 +18,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The layout is built from the flow platform's views, whose technology LEF names its via rules apart from the
+# kit's, and whose bond pad sits on every signal pad.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -52,3 +58,30 @@ reason = "Scan flops and chain stitching are added by the layout flow after synt
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_gray", "u_core.u_link_rx.drop_full_a_gray", "u_core.u_link_rx.drop_full_b_gray", "u_core.u_link_rx.drop_reset_a_gray", "u_core.u_link_rx.drop_reset_b_gray", "u_core.u_reg_file.status", "u_core.u_spi.read_seen", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_clk_rst.dp_accepting"]
+reason = "FIFO pointers and per-lane drop counters are Gray-coded and move one bit a cycle; status bits and the accepting flag are levels; the SPI request and answer toggles change once a frame."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["bist"]
+reason = "The memory test mode holds the BIST ports selected by case analysis, and the search then meets rst_n on the datapath flops, which stay in reset for the whole test; the reset synchronizers are judged in func."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_clk_rst.core_in_reset", "u_core.u_clk_rst.link_request", "u_core.u_clk_rst.dp_rst_q", "u_core.u_clk_rst.u_link_rst_sync.stage2"]
+reason = "The chip reset and the registered reset requests of one domain assert the other domains' resets asynchronously and are released through each domain's reset synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_fifo.entries"]
+reason = "A FIFO word is read only once the synchronized Gray write pointer shows it written."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
+reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
