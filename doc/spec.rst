@@ -117,6 +117,11 @@ often hit the word that the old pixel's last operation holds. This count merge l
 path, from the registered read data through lane select, count merge, the four saturating adders
 and the write mux into the SRAM's data input.
 
+The queue depth was planned at 8 and set to 4 after the first synthesis. The chip came to 53,323
+cells at depth 8 and 47,408 at depth 4, both above the planned 30,000 because the 64-entry link FIFO
+and the facet caches are flip-flops. A 128-event shot in one bank still retires in 271 cycles at
+depth 4, since the link FIFO holds the backlog.
+
 The ownership messages and the bank pipeline are checked by two Murphi models. They fixed these
 rules, which the RTL follows:
 
@@ -255,6 +260,11 @@ die near 2.6 mm. The channels follow from the core side. A pair channel is (side
 gaps) / 2, about 80 um, and the central one is side - 1,569 - gaps, about 300 um. A pair channel
 needs at least 70 um for its 45,000 um2 of cells, so below about 0.56 mm2 of cells this arrangement
 no longer fits at 53% and the floorplan is redesigned before placement.
+
+The first whole-chip synthesis gave 0.74 mm2 of cells, and the scan flops add 0.11 mm2. The floorplan
+script derives the core from these figures: 1,993 um square, with a die of 2,722 um, pair channels of
+144 um and a central channel of 416 um. The cells are well above the break-even area, so the
+arrangement below holds with room to spare.
 
 - The eight banks form four pairs. In a pair the buffer-0 SRAM sits above the buffer-1 SRAM, pins
   facing a channel of about 80 um. That channel holds the bank's pipeline, the read data registers
