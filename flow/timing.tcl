@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+
+set stage $::env(STAGE)
+read_db $build_dir/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow_dir/wires.tcl
+
+# PARASITICS
+# Routed stages are extracted with the platform's rules, earlier ones estimated from the placement.
+if {$stage in {route final}} {
+  # The port nets join the bond pads to the pad cells by abutment alone and have no wire, which the extraction
+  # counts as open. For timing alone such faults only warn.
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+set mode $::env(MODE)
+puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $stage $mode $corner \
+  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
