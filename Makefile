@@ -7,6 +7,7 @@ CONFIG := signoff/hummock.toml
 include tools/tools.mk
 include Makefile.flow
 include Makefile.checks
+include Makefile.layout
 
 .PHONY: test function model signoff
 
@@ -23,8 +24,10 @@ model:
 	$(MAKE) -C murphi
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+# The layout is rebuilt to the filled GDS, the project's own checks run on it, then the sign-off command.
+signoff: finish checks check-clocks check-decap check-spares check-layout-selftest
+	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/final.v
+	signoff run $(CONFIG) --out build/signoff/hummock -j $(THREADS)
 
 # PICTURES
 doc/figures/placed.png: build/hummock/place.def scripts/layout_picture.tcl

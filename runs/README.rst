@@ -44,3 +44,12 @@ produce the figure.
      - -
      - 741,605 after synthesis
      - CI log
+   * - routed, second pass
+     - routed, filled, sealed GDS
+     - +0.408
+     - 0
+     - +0.026
+     - 0 over full capacity
+     - 0 router; 15 density windows in the kit's deck
+     - 978,707
+     - 2026-12-23-clock-tree-and-route, 2026-12-23-gds-fill-seal, 2026-12-23-first-signoff

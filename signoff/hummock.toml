@@ -49,13 +49,18 @@ sdc = ["constraints/bist.sdc"]
 name = ["u_pad_ret_*/pad", "u_pad_spi_miso/pad"]
 reason = "The board load of 5 pF lies above the output pads' Liberty limits of 2.1 pF and 1.2 ns, though inside their tables (16 mA pad: 3.4 ns, about 2.1 ns transition at 5 pF)."
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another, added by the stitching."
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops and chain stitching are added by the layout flow after synthesis."
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
