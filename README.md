@@ -6,34 +6,40 @@ builds a 32 x 512 range histogram for every pixel of the scan in eight 1024 x 64
 the two strongest three-bin peaks of every column on an 8-bit forwarded-clock port. A host controls
 it over SPI. It is one flat die in IHP SG13G2 with 77 pads, ten SRAMs and a 100 MHz core clock.
 
-![Placed floorplan](doc/figures/placed.png)
+![Routed layout](doc/figures/layout.png)
 
-Global placement of commit 06f46bb (`make doc/figures/placed.png`), without the supply grid: the four
-bank pairs facing their channels, the central channel, the north strip with the facet and return
-SRAMs, and the empty northeast keep-out.
+Routed layout of the second back-end pass (`make picture`; runs/2026-12-23-clock-tree-and-route.rst),
+one RTL commit behind the landed RTL: the four bank pairs facing their channels, the central channel,
+the north strip with the facet and return SRAMs, and the empty northeast keep-out.
 
-**The design is not signed off.** The flow reaches a routed and filled layout, but no whole sign-off
-run has passed, and the open items stand in `signoff/pending`.
+**The design is not signed off.** The flow reaches a routed, filled and sealed GDS, and one whole
+sign-off run has been made on it (21 checks passed, LVS and timing in every mode and corner among
+them). Its failures, and the fixes made since, are in `runs/2026-12-23-first-signoff.rst`; what is
+still open stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures are from commit 06f46bb unless the source says otherwise. "Bench" is the sign-off bench
-check of the twelve testbench runs. Routed figures come from the run record in
-`runs/2026-12-23-clock-tree-and-route.rst`, taken with a configuration outside the repository.
+Placed figures are from the CI run of commit 06f46bb. Routed figures are from the whole sign-off run in
+`runs/2026-12-23-first-signoff.rst`, on a layout one RTL commit behind. "Bench" is the sign-off bench
+check of the twelve testbench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.372 ns placed; +0.452 ns routed and extracted | CI timing report; run record |
-| Hold at slow and fast | slack >= 0 | +0.227 ns slow, +0.050 ns fast (routed) | run record |
+| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.372 ns placed; +0.408 ns routed and extracted | CI timing report; sign-off slack |
+| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.026 ns (routed) | sign-off slack |
+| Port budgets | as the limits | failed in the routed run (written against the mean arrival), since rewritten at the pins, not yet rerun | sign-off sdc |
 | Shot retired | <= 300 cycles | 271 cycles | bench `shot_cycles` |
 | Closed buffer drained | <= 2,400 cycles | 2,048 cycles | bench `drain_cycles` |
 | Events lost at link peak | 0 | 0 | bench `peak_lost_events` |
 | Cells | about 30,000 (ceiling 60,000) | 47,066 after synthesis | synthesis |
 | Utilization | 53% | 52.8% (56.2% with placement repair) | floorplan check |
-| Static IR drop at the workload | <= 1.6% per rail | not yet measured | |
-| Decap | >= 75% of empty row area | 88.3% | run record |
-| Spare groups | 2% of instances, 150 um reach | 1,440 gates in 160 groups; reach not yet judged | run record |
-| Antenna, DRC, LVS, density | clean | router: 0 violations; decks not yet run | run record |
+| Static IR drop at the workload | <= 1.6% per rail | not computed (workload misnamed in that run) | sign-off ir |
+| Decap | >= 75% of empty row area | 88.0% | decap check |
+| Spare groups | 2% of instances, 150 um reach | 2.37%, every cell within 124 um | spare check |
+| LVS | clean | passed | sign-off lvs |
+| Antenna | clean | passed | sign-off antenna |
+| DRC and density | clean | 15 windows of 800 um under the Metal2, Metal3 and Metal5 floors over the SRAMs | sign-off drc (pending) |
+| Signal layers | Metal1 to Metal5 | routing within Metal5; the pads' bond pads carry the ports on TopMetal2 | sign-off routing (pending) |
 | Scan | 8 equal chains | 8 chains of 982 to 983 flops, all shift | scan shift simulation |
 | BIST fault classes | all caught | 8 classes in 3 SRAM kinds caught | BIST fault simulation |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage |
@@ -55,7 +61,7 @@ check of the twelve testbench runs. Routed figures come from the run record in
 |---|---|
 | `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL, early sign-off, the floorplan and constraint self-tests, and the scan, reset and BIST simulations |
 | `make model` | the two Murphi models of buffer ownership and the bank pipeline (needs Debian's `rumur`) |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the layout to the filled GDS, the project's own checks on it, and the whole sign-off run |
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are
@@ -77,13 +83,16 @@ inputs changed.
 ## Status
 
 Closed: the specification, the RTL of every unit, the self-checking testbench with twelve runs, the
-protocol models, the constraints of the three modes, the flow through global placement with scan, and
-the project's own checks of floorplan, scan, reset and memory test.
+protocol models, the constraints of the three modes, the flow through global placement with scan, the
+back end to a sealed GDS, and the project's own checks of floorplan, scan, reset, memory test, clock
+latency, decap and spares.
 
 Open:
 
-- The mutant score is below its bar (`signoff/pending`).
-- The whole sign-off run on the routed and filled layout, with IR drop, DRC and LVS, is still to pass.
+- The mutant score is below its bar.
+- The layout has not been rebuilt since the port budgets, the crossing entries and one RTL fix, so no
+  whole sign-off run of the landed commit exists, and IR drop is not yet computed.
+- Metal density over the SRAM columns, and the pad ports' pins on TopMetal2 (`signoff/pending`).
 - The cell count is above the planned 30,000, because the 64-entry link FIFO and the facet caches are
   flip-flops.
 - RTL freeze is not declared.
