@@ -8,3 +8,9 @@ set_input_delay {*}$outside -max 10.0 $shift_inputs
 set_input_delay {*}$outside -min 0.0 $shift_inputs
 set_output_delay {*}$outside -max 10.0 $shift_outputs
 set_output_delay {*}$outside -min 0.0 $shift_outputs
+
+# RESET IN SHIFT
+# rst_n stays asynchronous in shift, as in the other modes: its release is bounded like a crossing, and its
+# removal is not checked against the test clock because rst_n is held high through every shift.
+set_max_delay $period(clk) -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

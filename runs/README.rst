@@ -53,3 +53,12 @@ produce the figure.
      - 0 router; 15 density windows in the kit's deck
      - 978,707
      - 2026-12-23-clock-tree-and-route, 2026-12-23-gds-fill-seal, 2026-12-23-first-signoff
+   * - rebuilt layout of the landed RTL
+     - routed, filled database
+     - +0.415
+     - 0
+     - -0.015 (func), -2.195 (shift)
+     - 0 over full capacity
+     - not rerun
+     - 980,955
+     - 2026-12-23-second-signoff
