@@ -8,8 +8,7 @@ it over SPI. It is one flat die in IHP SG13G2 with 77 pads, ten SRAMs and a 100 
 
 ![Routed layout](doc/figures/layout.png)
 
-Routed layout of the second back-end pass (`make picture`; runs/2026-12-23-clock-tree-and-route.rst),
-one RTL commit behind the landed RTL: the four bank pairs facing their channels, the central channel,
+Routed layout of the landed RTL (`make picture`; runs/2026-12-23-second-signoff.rst): the four bank pairs facing their channels, the central channel,
 the north strip with the facet and return SRAMs, and the empty northeast keep-out.
 
 **The design is not signed off.** The flow reaches a routed, filled and sealed GDS, and one whole
@@ -19,24 +18,25 @@ still open stands in `signoff/pending`.
 
 ## Targets and results
 
-Placed figures are from the CI run of commit 06f46bb. Routed figures are from the whole sign-off run in
-`runs/2026-12-23-first-signoff.rst`, on a layout one RTL commit behind. "Bench" is the sign-off bench
-check of the twelve testbench runs.
+Placed figures are from the CI run of commit 06f46bb. Routed figures are from the sign-off run of the
+rebuilt layout of the landed RTL (`runs/2026-12-23-second-signoff.rst`), and DRC and LVS from the whole
+run of the layout before it (`runs/2026-12-23-first-signoff.rst`). "Bench" is the sign-off bench check
+of the twelve testbench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.372 ns placed; +0.408 ns routed and extracted | CI timing report; sign-off slack |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.026 ns (routed) | sign-off slack |
-| Port budgets | as the limits | failed in the routed run (written against the mean arrival), since rewritten at the pins, not yet rerun | sign-off sdc |
+| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.372 ns placed; +0.415 ns routed and extracted | CI timing report; sign-off slack |
+| Hold, 50 ps uncertainty | slack >= 0 | func and bist: +0.176 ns slow, -0.015 ns fast at one SRAM input; shift: -2.19 ns | sign-off slack (pending) |
+| Port budgets | as the limits | passed in every mode | sign-off sdc |
 | Shot retired | <= 300 cycles | 271 cycles | bench `shot_cycles` |
 | Closed buffer drained | <= 2,400 cycles | 2,048 cycles | bench `drain_cycles` |
 | Events lost at link peak | 0 | 0 | bench `peak_lost_events` |
 | Cells | about 30,000 (ceiling 60,000) | 47,066 after synthesis | synthesis |
 | Utilization | 53% | 52.8% (56.2% with placement repair) | floorplan check |
-| Static IR drop at the workload | <= 1.6% per rail | not computed (workload misnamed in that run) | sign-off ir |
+| Static IR drop at the workload | <= 1.6% per rail | 1.36% VDD, 1.02% VSS at 121 mW | sign-off ir |
 | Decap | >= 75% of empty row area | 88.0% | decap check |
 | Spare groups | 2% of instances, 150 um reach | 2.37%, every cell within 124 um | spare check |
-| LVS | clean | passed | sign-off lvs |
+| LVS | clean | passed (layout before the rebuild) | sign-off lvs |
 | Antenna | clean | passed | sign-off antenna |
 | DRC and density | clean | 15 windows of 800 um under the Metal2, Metal3 and Metal5 floors over the SRAMs | sign-off drc (pending) |
 | Signal layers | Metal1 to Metal5 | routing within Metal5; the pads' bond pads carry the ports on TopMetal2 | sign-off routing (pending) |
@@ -90,8 +90,10 @@ latency, decap and spares.
 Open:
 
 - The mutant score is below its bar.
-- The layout has not been rebuilt since the port budgets, the crossing entries and one RTL fix, so no
-  whole sign-off run of the landed commit exists, and IR drop is not yet computed.
+- No whole sign-off run of the landed commit exists: the rebuilt layout was judged without DRC, LVS
+  and the function group, which ran on the layout before it.
+- Hold in shift and one 15 ps hold miss at the fast corner, removal of the SPI frame reset in shift, and
+  two crossing items about the reset requests.
 - Metal density over the SRAM columns, and the pad ports' pins on TopMetal2 (`signoff/pending`).
 - The cell count is above the planned 30,000, because the 64-entry link FIFO and the facet caches are
   flip-flops.
