@@ -71,6 +71,7 @@ set pad_width [expr {double([$pad_master getWidth]) / $dbu}]
 set all_pads [concat $pad_names(west) $pad_names(north) $pad_names(east) $pad_names(south)]
 place_bondpad -bond bondpad_70x70 [get_cells $all_pads] -offset [list [expr {($pad_width - $bond_size) / 2}] [expr {-$bond_size}]]
 
-# Top-level ports sit on the pads' bond pins.
-place_io_terminals */pad
+# Top-level ports sit on the bond pads alone, since a port with a second pin on the pad cell stops the
+# router's checker.
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
