@@ -63,3 +63,12 @@ Crossings::
 
 Not run: bench, coverage, mutants and gatesim (unchanged RTL since the first whole run and the last CI
 run), DRC and LVS of this layout's GDS.
+
+One pin a port
+--------------
+
+The pad placement gave every port a pin on the pad cell and a second one on its bond pad, which stopped
+the router's checker inside sign-off (``DRT-0302 Unsupported multiple pins on bterm clk``). With the
+ports on the bond pads alone, the layout was rebuilt and the routing check rerun: the router's rules pass
+with no marker, and only ``top_layer`` remains (the 57 ports on the bond pads' TopMetal2), which stays
+pending. Placement, sdc and constrained pass on the rebuilt layout too.

@@ -39,7 +39,7 @@ of the twelve testbench runs.
 | LVS | clean | passed (layout before the rebuild) | sign-off lvs |
 | Antenna | clean | passed | sign-off antenna |
 | DRC and density | clean | 15 windows of 800 um under the Metal2, Metal3 and Metal5 floors over the SRAMs | sign-off drc (pending) |
-| Signal layers | Metal1 to Metal5 | routing within Metal5; the pads' bond pads carry the ports on TopMetal2 | sign-off routing (pending) |
+| Signal layers, routing rules | Metal1 to Metal5, clean | router's rules pass; routing within Metal5, but the bond pads carry the ports on TopMetal2 | sign-off routing (top_layer pending) |
 | Scan | 8 equal chains | 8 chains of 982 to 983 flops, all shift | scan shift simulation |
 | BIST fault classes | all caught | 8 classes in 3 SRAM kinds caught | BIST fault simulation |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage |
