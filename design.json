@@ -5,6 +5,7 @@
     "rtl/cell_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux.sv",
+    "rtl/cell_reset_mux.sv",
     "rtl/cell_scan_out.sv",
     "rtl/bist_collar.sv",
     "rtl/sram_1p_1024x64.sv",

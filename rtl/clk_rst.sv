@@ -47,7 +47,12 @@ module clk_rst (
   );
 
   // Scan takes every reset straight from the pad, so the synchronized ones are bypassed in test mode.
-  assign core_rst_n = test_mode ? rst_n_pad : core_rst_sync_n;
+  cell_reset_mux u_core_rst_mux (
+    .rst0_n (core_rst_sync_n),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (core_rst_n)
+  );
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -68,7 +73,12 @@ module clk_rst (
     end
   end
 
-  assign dp_rst_n     = test_mode ? rst_n_pad : dp_rst_q;
+  cell_reset_mux u_dp_rst_mux (
+    .rst0_n (dp_rst_q),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (dp_rst_n)
+  );
 
   // Registered, so that the link side's synchronizer sees one flop and never a glitch of the gate.
   always_ff @(posedge clk or negedge dp_rst_n) begin
@@ -95,7 +105,12 @@ module clk_rst (
   end
 
   // The request is a scan flop, so test mode takes the reset from the pad alone.
-  assign link_assert_n = test_mode ? rst_n_pad : rst_n_pad && !link_request;
+  cell_reset_mux u_link_assert_mux (
+    .rst0_n (rst_n_pad && !link_request),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (link_assert_n)
+  );
 
   cell_sync u_link_rst_sync (
     .clk   (link_clk),
@@ -111,12 +126,28 @@ module clk_rst (
     .q     (chip_link_rst_sync_n)
   );
 
-  assign link_rst_n      = test_mode ? rst_n_pad : link_rst_sync_n;
-  assign chip_link_rst_n = test_mode ? rst_n_pad : chip_link_rst_sync_n;
+  cell_reset_mux u_link_rst_mux (
+    .rst0_n (link_rst_sync_n),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (link_rst_n)
+  );
+
+  cell_reset_mux u_chip_link_rst_mux (
+    .rst0_n (chip_link_rst_sync_n),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (chip_link_rst_n)
+  );
 
   // SPI RESETS
   // The frame logic is cleared by chip select alone, so that a frame still answers while the core is in reset.
-  assign spi_frame_rst_n = test_mode ? rst_n_pad : !spi_cs_n;
+  cell_reset_mux u_spi_frame_rst_mux (
+    .rst0_n (!spi_cs_n),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (spi_frame_rst_n)
+  );
   assign spi_hold_rst_n  = rst_n_pad;
 
 endmodule

@@ -42,8 +42,19 @@ module link_fifo
   );
 
   // Scan shifts through the synchronizers, so test mode takes the reset from the pad instead.
-  assign wr_rst_n = test_mode ? either_rst_n : wr_rst_sync_n;
-  assign rd_rst_n = test_mode ? either_rst_n : rd_rst_sync_n;
+  cell_reset_mux u_wr_rst_mux (
+    .rst0_n (wr_rst_sync_n),
+    .rst1_n (either_rst_n),
+    .select (test_mode),
+    .rst_n  (wr_rst_n)
+  );
+
+  cell_reset_mux u_rd_rst_mux (
+    .rst0_n (rd_rst_sync_n),
+    .rst1_n (either_rst_n),
+    .select (test_mode),
+    .rst_n  (rd_rst_n)
+  );
 
   // STORAGE
   link_beat_t entries [64];

@@ -1,0 +1,16 @@
+// Test reset multiplexer, a kit cell so that the select cuts the unused reset in timing and crossing searches.
+module cell_reset_mux (
+  input  logic rst0_n,
+  input  logic rst1_n,
+  input  logic select,
+  output logic rst_n
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (rst0_n),
+    .A1 (rst1_n),
+    .S  (select),
+    .X  (rst_n)
+  );
+
+endmodule
