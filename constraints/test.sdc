@@ -14,3 +14,11 @@ set_output_delay {*}$outside -min 0.0 $shift_outputs
 # removal is not checked against the test clock because rst_n is held high through every shift.
 set_max_delay $period(clk) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# FUNCTIONAL INPUTS IN SHIFT
+# With scan_en high every scan flop takes SCD, but the kit's scan flops put no scan-enable condition on the
+# hold check of D, so functional paths would be judged in shift too. That check is dropped here. The scan
+# shift check proves that every SCE pin is driven from the scan_en pad, and shifts with the functional
+# inputs changing at random.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]

@@ -151,6 +151,8 @@ def main():
     parser.add_argument('--timeout', type=int, default=900)
     parser.add_argument('--expect-failure', action='store_true',
                         help='the netlist has a broken chain, which the simulation must catch')
+    parser.add_argument('--expect-stray-enable', action='store_true',
+                        help='with --expect-failure: a scan flop also takes its enable from elsewhere')
     args = parser.parse_args()
 
     report = read_chain_report(args.chains)
@@ -174,6 +176,21 @@ def main():
                   f'({problem or "order or ends differ"}), report has {length} and {lockups}')
             failed += 1
     scan_flops = len(netlist.scan_flops())
+
+    # SCAN ENABLE
+    # The shift constraints leave hold on the functional D inputs unchecked, which holds only while every scan
+    # flop takes its scan enable straight from the scan_en pad.
+    enabled = {name for name, pin, inv in netlist.loads_through_buffers(netlist.pad_pin('u_pad_scan_en', 'p2c'))
+               if pin == 'SCE' and not inv}
+    strays = [plain(name) for name in netlist.scan_flops() if name not in enabled]
+    if scan_flops and not strays:
+        print(f'scan enable: all {scan_flops} scan flops take SCE from the scan_en pad through buffers')
+        passed += 1
+    else:
+        print(f'scan enable: FAIL, {len(strays)} of {scan_flops} scan flops take SCE from elsewhere: '
+              f'{", ".join(strays[:5])}')
+        broken.add('enable')
+        failed += 1
     if traced_flops == scan_flops and not broken:
         print(f'trace: all {scan_flops} scan flops lie on the chains')
         passed += 1
@@ -199,11 +216,17 @@ def main():
 
     if args.expect_failure:
         caught = {k for k in range(CHAINS) if not results[k][0]}
+        if 'enable' in broken:
+            caught.add('enable')
+        elif args.expect_stray_enable:
+            print('bad netlist: the stray scan enable was not found')
+            print('0 passed, 1 failed')
+            return 1
         if broken and broken <= caught:
-            print(f'bad netlist: broken chains {sorted(broken)} caught by the shift')
+            print(f'bad netlist: broken chains {sorted(map(str, broken))} caught by the shift')
             print('1 passed, 0 failed')
             return 0
-        print(f'bad netlist: broken chains {sorted(broken)}, shift failed on {sorted(caught)}: not caught')
+        print(f'bad netlist: broken chains {sorted(map(str, broken))}, shift failed on {sorted(map(str, caught))}: not caught')
         print('0 passed, 1 failed')
         return 1
 

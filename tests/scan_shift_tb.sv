@@ -12,6 +12,16 @@ module scan_shift_tb;
   logic        scan_en = 1;
   logic        test_mode = 1;
   logic [15:0] link_a_data = 0;
+  logic        link_clk = 0;
+  logic        link_a_valid = 0;
+  logic [15:0] link_b_data = 0;
+  logic        link_b_valid = 0;
+  logic        link_shot = 0;
+  logic        link_facet = 0;
+  logic        ret_ready = 0;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
   wire         ret_clk;
   wire  [7:0]  ret_data;
   wire         ret_valid;
@@ -23,21 +33,21 @@ module scan_shift_tb;
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
-    .link_clk     (1'b0),
+    .link_clk     (link_clk),
     .link_a_data  (link_a_data),
-    .link_a_valid (1'b0),
-    .link_b_data  (16'h0000),
-    .link_b_valid (1'b0),
-    .link_shot    (1'b0),
-    .link_facet   (1'b0),
+    .link_a_valid (link_a_valid),
+    .link_b_data  (link_b_data),
+    .link_b_valid (link_b_valid),
+    .link_shot    (link_shot),
+    .link_facet   (link_facet),
     .ret_clk      (ret_clk),
     .ret_data     (ret_data),
     .ret_valid    (ret_valid),
     .ret_last     (ret_last),
-    .ret_ready    (1'b0),
-    .spi_sclk     (1'b0),
-    .spi_cs_n     (1'b1),
-    .spi_mosi     (1'b0),
+    .ret_ready    (ret_ready),
+    .spi_sclk     (spi_sclk),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
     .spi_miso     (spi_miso)
   );
 
@@ -61,6 +71,23 @@ module scan_shift_tb;
       default: return 1'b0;
     endcase
   endfunction
+
+  // FUNCTIONAL INPUTS
+  // Every other input changes at random while the chains shift, so a scan flop that took its functional D
+  // input, or a functional clock that reached a register, would corrupt the stream. rst_n stays high.
+  task automatic shake_functional_inputs();
+    link_clk = $urandom;
+    link_a_data[15:CHAINS] = $urandom;
+    link_a_valid = $urandom;
+    link_b_data = $urandom;
+    link_b_valid = $urandom;
+    link_shot = $urandom;
+    link_facet = $urandom;
+    ret_ready = $urandom;
+    spi_sclk = $urandom;
+    spi_cs_n = $urandom;
+    spi_mosi = $urandom;
+  endtask
 
   // SHIFT AND COMPARE
   // Inputs change at the falling edge, and outputs are read 2 ns before it. A bit that enters at rising
@@ -94,6 +121,7 @@ module scan_shift_tb;
     @(negedge clk);
     for (int step = 0; step < steps; step++) begin
       for (int k = 0; k < CHAINS; k++) link_a_data[k] = stream(k, step);
+      shake_functional_inputs();
       @(posedge clk);
       #(PERIOD_NS / 2 - 2);
       for (int k = 0; k < CHAINS; k++) begin
