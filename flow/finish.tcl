@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # FILL CELLS
 # Only plain fill cells close the rows here, because decap placed next to routed wires can break Metal1 spacing.

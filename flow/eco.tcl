@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+
+read_db $build_dir/$::env(ECO_FROM).odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow_dir/wires.tcl
+
+# PARASITICS
+# The port nets join the bond pads to the pad cells by abutment alone, which the extraction counts as open.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+
+set mode $::env(MODE)
+set margin $::env(ECO_HOLD_MARGIN)
+proc report_stage {name} {
+  puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $name \
+    $::mode $::corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::total_negative_slack -min]]
+}
+report_stage eco_before
+if {[sta::worst_slack -min] >= $margin} {
+  puts "ECO $mode $corner nothing to repair"
+  write_db $build_dir/$::env(ECO_TO).odb
+  exit
+}
+report_checks -path_delay min -group_path_count 5 -digits 3
+
+# NETS BEFORE
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+
+# ROOM FOR BUFFERS
+# Decap fills the rows before routing, so the decap cells around each failing endpoint make room for the
+# hold buffers.
+set room 20.0
+set removed 0
+set dbu [$block getDbUnitsPerMicron]
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+  set endpoint [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
+  if {$endpoint eq "NULL"} continue
+  set box [$endpoint getBBox]
+  set reach [expr {int($room * $dbu)}]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+    set near [$inst getBBox]
+    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "ECO $mode $corner decap_removed $removed"
+
+# HOLD REPAIR
+# Only the new buffers may move, so every placed cell is locked while they are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $margin
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES OF CHANGED NETS
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO $mode $corner nets_rerouted $rerouted"
+global_route -end_incremental
+global_connect
+
+# ROUTE
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+check_antennas
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+report_stage eco_after
+write_db $build_dir/$::env(ECO_TO).odb
