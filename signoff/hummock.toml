@@ -66,8 +66,8 @@ to_ns = "window_end_ns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_gray", "u_core.u_link_rx.drop_full_a_gray", "u_core.u_link_rx.drop_full_b_gray", "u_core.u_link_rx.drop_reset_a_gray", "u_core.u_link_rx.drop_reset_b_gray", "u_core.u_reg_file.status", "u_core.u_spi.read_seen", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_clk_rst.dp_accepting"]
-reason = "FIFO pointers and per-lane drop counters are Gray-coded and move one bit a cycle; status bits and the accepting flag are levels; the SPI request and answer toggles change once a frame."
+from = ["u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_gray", "u_core.u_link_rx.drop_full_a_gray", "u_core.u_link_rx.drop_full_b_gray", "u_core.u_link_rx.drop_reset_a_gray", "u_core.u_link_rx.drop_reset_b_gray", "u_core.u_reg_file.status", "u_core.u_spi.read_seen", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_clk_rst.dp_accepting", "u_core.u_clk_rst.core_in_reset"]
+reason = "FIFO pointers and per-lane drop counters are Gray-coded and move one bit a cycle; status bits, the core-in-reset flag and the accepting flag are levels; the SPI request and answer toggles change once a frame."
 
 [[crossing]]
 scheme = "other"
@@ -77,9 +77,9 @@ reason = "The memory test mode holds the BIST ports selected by case analysis, a
 
 [[crossing]]
 scheme = "reset"
-modes = ["func"]
-from = ["rst_n", "u_core.u_clk_rst.core_in_reset", "u_core.u_clk_rst.link_request", "u_core.u_clk_rst.dp_rst_q", "u_core.u_clk_rst.u_link_rst_sync.stage2"]
-reason = "The chip reset and the registered reset requests of one domain assert the other domains' resets asynchronously and are released through each domain's reset synchronizer."
+modes = ["func", "bist"]
+from = ["rst_n", "u_core.u_clk_rst.link_request", "u_core.u_clk_rst.dp_rst_q", "u_core.u_clk_rst.u_link_rst_sync.stage2"]
+reason = "The chip reset and the registered reset requests of one domain assert the other domains' resets asynchronously and are released through each domain's reset synchronizer. The memory test keeps the functional resets, so it is judged alike."
 
 [[crossing]]
 scheme = "qualified"
