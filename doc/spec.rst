@@ -218,8 +218,9 @@ The modes are ``func``, ``shift`` and ``bist``, one SDC each over shared files o
 interfaces. In ``shift`` the test muxes clock every domain from ``clk`` at 25 MHz. In ``bist`` the
 functional interfaces keep their budgets and the SRAMs run from their BIST ports at 100 MHz.
 
-``rst_n`` asserts every domain at once and is released through a synchronizer in each free-running
-domain. Control bits give separate resets of the link domain, the datapath and the return port, and
+``rst_n`` asserts every domain at once and is released through a synchronizer in each domain. The
+SPI domain's synchronizer releases on the second ``spi_sclk`` edge of the first frame after ``rst_n``
+rises, which is ahead of every register that a frame writes. Control bits give separate resets of the link domain, the datapath and the return port, and
 ``spi_cs_n`` high resets the SPI frame logic, since ``spi_sclk`` does not run between transfers.
 Either the link or the datapath reset resets both sides of the link FIFO, and each side leaves reset
 only after it has seen the other's pointer at zero. The effects and minimum lengths of every reset

@@ -94,8 +94,9 @@ proc port_y {block port_name} {
 
 # STITCH
 # Flops are dealt into bands by height, one band for each chain, and stitched west to east within each clock tree
-# of the band. A lockup latch, open while the launching clock is low, goes where a chain changes tree. A chain
-# never ends on the first stage of a synchronizer, because the crossing check would then fail.
+# of the band. A lockup latch, open while the launching clock is low, goes where a chain changes tree. Neither a
+# chain nor a tree's stretch of it ends on the first stage of a synchronizer, whose only load must be its
+# second stage.
 proc scan_stitch_chains {chain_count report_file} {
   set block [ord::get_db_block]
 
@@ -125,12 +126,11 @@ proc scan_stitch_chains {chain_count report_file} {
     set trees [lsort -unique [lmap member $members { lindex $member 3 }]]
     set ordered {}
     foreach tree $trees {
-      set group [lsearch -all -inline -exact -index 3 $members $tree]
-      lappend ordered {*}[lsort -integer -index 1 $group]
+      set group [lsort -integer -index 1 [lsearch -all -inline -exact -index 3 $members $tree]]
+      set last [expr {[llength $group] - 1}]
+      while {$last > 0 && [synchronizer_first_stage [lindex $group $last 0]]} { incr last -1 }
+      lappend ordered {*}[lreplace $group $last $last] [lindex $group $last]
     }
-    set last [expr {[llength $ordered] - 1}]
-    while {$last > 0 && [synchronizer_first_stage [lindex $ordered $last 0]]} { incr last -1 }
-    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
 
     set net [pad_net $block "link_a_data\[$chain\]" p2c]
     set previous ""

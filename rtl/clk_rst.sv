@@ -148,6 +148,23 @@ module clk_rst (
     .select (test_mode),
     .rst_n  (spi_frame_rst_n)
   );
-  assign spi_hold_rst_n  = rst_n_pad;
+
+  // The held registers run on spi_sclk, which stops between frames, so they leave reset on the second
+  // edge of the first frame after rst_n rises.
+  logic spi_hold_rst_sync_n;
+
+  cell_sync u_spi_hold_rst_sync (
+    .clk   (spi_clk),
+    .rst_n (rst_n_pad),
+    .d     (1'b1),
+    .q     (spi_hold_rst_sync_n)
+  );
+
+  cell_reset_mux u_spi_hold_rst_mux (
+    .rst0_n (spi_hold_rst_sync_n),
+    .rst1_n (rst_n_pad),
+    .select (test_mode),
+    .rst_n  (spi_hold_rst_n)
+  );
 
 endmodule
