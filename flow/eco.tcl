@@ -6,25 +6,34 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $flow_dir/wires.tcl
+source $flow_dir/extract.tcl
 
 # PARASITICS
-# The port nets join the bond pads to the pad cells by abutment alone, which the extraction counts as open.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+extract_for_corner eco_$::env(ECO_TO)
 
 set mode $::env(MODE)
-set margin $::env(ECO_HOLD_MARGIN)
+set repair $::env(ECO_REPAIR)
+set margin $::env(ECO_MARGIN)
+set check [expr {$repair eq "setup" ? "max" : "min"}]
+
+# The flow extracts the port nets with the bond pads and times them slower than sign-off does, so the setup
+# session leaves the port paths to sign-off and repairs the paths between registers.
+if {$repair eq "setup"} {
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
+}
 proc report_stage {name} {
   puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $name \
     $::mode $::corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
     [sta::total_negative_slack -min]]
 }
 report_stage eco_before
-if {[sta::worst_slack -min] >= $margin} {
-  puts "ECO $mode $corner nothing to repair"
+if {[sta::worst_slack -$check] >= $margin} {
+  puts "ECO $mode $corner $repair nothing to repair"
   write_db $build_dir/$::env(ECO_TO).odb
   exit
 }
-report_checks -path_delay min -group_path_count 5 -digits 3
+report_checks -path_delay $check -group_path_count 5 -digits 3
 
 # NETS BEFORE
 set block [ord::get_db_block]
@@ -38,6 +47,12 @@ proc net_pins {net} {
 foreach net [$block getNets] {
   set pins_before([$net getName]) [net_pins $net]
 }
+proc inst_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+foreach inst [$block getInsts] {
+  set state_before([$inst getName]) [inst_state $inst]
+}
 
 # ROOM FOR BUFFERS
 # Decap fills the rows before routing, so the decap cells around each failing endpoint make room for the
@@ -45,7 +60,7 @@ foreach net [$block getNets] {
 set room 20.0
 set removed 0
 set dbu [$block getDbUnitsPerMicron]
-foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
   set endpoint [sta::sta_to_db_inst [[get_property $path_end endpoint] instance]]
   if {$endpoint eq "NULL"} continue
   set box [$endpoint getBBox]
@@ -64,28 +79,50 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
 }
 puts "ECO $mode $corner decap_removed $removed"
 
-# HOLD REPAIR
-# Only the new buffers may move, so every placed cell is locked while they are legalised.
+# REPAIR
+# Only new and resized cells may move, so every other placed cell is locked while they are legalised.
+global_route -start_incremental
+if {$repair eq "setup"} {
+  repair_timing -setup -setup_margin $margin -skip_pin_swap
+} else {
+  repair_timing -hold -hold_margin $margin
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [info exists state_before($name)] &&
+      $state_before($name) eq [inst_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-global_route -start_incremental
-repair_timing -hold -hold_margin $margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
 # WIRES OF CHANGED NETS
+# A net is rerouted if its pins changed, or if a cell on it was resized or moved.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists state_before($name)] || $state_before($name) ne [inst_state $inst]} {
+    lappend changed_cells $inst
+  }
+}
+set touched {}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+  }
+}
+puts "ECO $mode $corner cells_changed [llength $changed_cells]"
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} continue
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net] && ![dict exists $touched $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -101,6 +138,6 @@ detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
 check_antennas
 check_placement -verbose
 
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+extract_for_corner eco_$::env(ECO_TO)
 report_stage eco_after
 write_db $build_dir/$::env(ECO_TO).odb

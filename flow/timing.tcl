@@ -7,13 +7,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $flow_dir/wires.tcl
+source $flow_dir/extract.tcl
 
 # PARASITICS
 # Routed stages are extracted with the platform's rules, earlier ones estimated from the placement.
 if {$stage in {route final}} {
-  # The port nets join the bond pads to the pad cells by abutment alone and have no wire, which the extraction
-  # counts as open. For timing alone such faults only warn.
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules -for_timing
+  extract_for_corner timing_${stage}_$::env(MODE)_$corner
 } else {
   estimate_parasitics -placement
 }
