@@ -16,9 +16,18 @@ set_max_delay $period(clk) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # FUNCTIONAL INPUTS IN SHIFT
-# With scan_en high every scan flop takes SCD, but the kit's scan flops put no scan-enable condition on the
-# hold check of D, so functional paths would be judged in shift too. That check is dropped here. The scan
-# shift check proves that every SCE pin is driven from the scan_en pad, and shifts with the functional
-# inputs changing at random.
+# Inputs that reach only functional D pins are don't-care while the chains shift, because every scan flop takes
+# SCD with scan_en high. They are bounded like asynchronous inputs, as rst_n is. The scan shift check proves
+# that every SCE pin is driven from the scan_en pad, and shifts with these inputs changing at random.
+set idle_names {link_a_valid link_b_data[*] link_b_valid link_shot link_facet ret_ready spi_cs_n spi_mosi}
+for {set bit 8} {$bit < 16} {incr bit} {
+  lappend idle_names "link_a_data\[$bit\]"
+}
+set idle_inputs [get_ports $idle_names]
+set_max_delay $period(clk) -ignore_clock_latency -from $idle_inputs
+set_false_path -hold -from $idle_inputs
+
+# The scan inputs also reach functional D pins. Their hold is dropped there for the same reason, so that hold
+# repair pads the scan branch alone and leaves the functional path's setup in func as it is.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
 set_false_path -hold -to [get_pins -of_objects $scan_flops -filter "name == D"]

@@ -178,8 +178,8 @@ def main():
     scan_flops = len(netlist.scan_flops())
 
     # SCAN ENABLE
-    # The shift constraints leave hold on the functional D inputs unchecked, which holds only while every scan
-    # flop takes its scan enable straight from the scan_en pad.
+    # The shift constraints take the functional inputs as don't-care, which holds only while every scan flop
+    # takes its scan enable straight from the scan_en pad.
     enabled = {name for name, pin, inv in netlist.loads_through_buffers(netlist.pad_pin('u_pad_scan_en', 'p2c'))
                if pin == 'SCE' and not inv}
     strays = [plain(name) for name in netlist.scan_flops() if name not in enabled]
