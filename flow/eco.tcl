@@ -28,7 +28,9 @@ proc report_stage {name} {
     [sta::total_negative_slack -min]]
 }
 report_stage eco_before
-if {[sta::worst_slack -$check] >= $margin} {
+# The setup session also mends slew and capacitance on the extracted wires, so it always runs. The port nets
+# end on the bond pads, which the flow's views time apart from sign-off, and are left alone.
+if {[sta::worst_slack -$check] >= $margin && $repair ne "setup"} {
   puts "ECO $mode $corner $repair nothing to repair"
   write_db $build_dir/$::env(ECO_TO).odb
   exit
@@ -83,7 +85,11 @@ puts "ECO $mode $corner decap_removed $removed"
 # Only new and resized cells may move, so every other placed cell is locked while they are legalised.
 global_route -start_incremental
 if {$repair eq "setup"} {
+  set port_nets [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
+  set_dont_touch $port_nets
+  repair_design
   repair_timing -setup -setup_margin $margin -skip_pin_swap
+  unset_dont_touch $port_nets
 } else {
   repair_timing -hold -hold_margin $margin
 }

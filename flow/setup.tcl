@@ -30,8 +30,24 @@ foreach macro $macro_masters {
 
 read_liberty [view_file sg13g2_stdcell_$suffix(stdcell).lib sg13g2_stdcell/lib]
 read_liberty [view_file sg13g2_io_$suffix(io).lib sg13g2_io/lib]
+# The SRAM views give the read data's max_capacitance as 6.4e-14 in a file in pF, a limit that no net meets, so
+# repair would skip those nets. The flow reads a run-time copy that gives it as 0.064 pF.
+proc sram_view {name} {
+  set source [view_file $name sg13g2_sram/lib]
+  set in [open $source]
+  set text [read $in]
+  close $in
+  regsub -all {(max_capacitance\s*:\s*)"6\.4e-14"} $text {\1"0.064"} text
+  set copy $::build_dir/views/$name
+  file mkdir [file dirname $copy]
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
 foreach macro $macro_masters {
-  read_liberty [view_file ${macro}_$suffix(sram).lib sg13g2_sram/lib]
+  read_liberty [sram_view ${macro}_$suffix(sram).lib]
 }
 
 # Pads, clock gates and the bus holder are instantiated by hand only.
