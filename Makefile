@@ -25,9 +25,10 @@ model:
 
 # FULL SIGN-OFF
 # The layout is rebuilt to the filled GDS, the project's own checks run on it, then the sign-off command.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 signoff: finish checks check-clocks check-decap check-spares check-layout-selftest
-	$(MAKE) scan-shift CHECK_NETLIST=$(BUILD_DIR)/final.v
-	signoff run $(CONFIG) --out build/signoff/hummock -j $(THREADS)
+	$(MAKE) scan-shift xprop bist-faults-netlist CHECK_NETLIST=$(BUILD_DIR)/final.v
+	signoff run $(CONFIG) --out build/signoff/hummock -j $(THREADS) $(SIGNOFF_ARGS)
 
 # PICTURES
 doc/figures/placed.png: build/hummock/place.def scripts/layout_picture.tcl

@@ -87,7 +87,9 @@ def simulate(args, name, sources, plusargs):
 
 def main():
     parser = argparse.ArgumentParser(description='memory test runs with faulty SRAM models')
-    parser.add_argument('--rtl', nargs='+', required=True)
+    design = parser.add_mutually_exclusive_group(required=True)
+    design.add_argument('--rtl', nargs='+')
+    design.add_argument('--netlist', help='a gate-level netlist of the chip in place of the RTL')
     parser.add_argument('--bench', default='tests/bist_fault_tb.sv')
     parser.add_argument('--fault-models', default='tests/models/sram_fault.sv')
     parser.add_argument('--kit-models', nargs='+', required=True, help="the kit's SRAM models")
@@ -100,6 +102,7 @@ def main():
                         help='the RTL is a weakened copy, under which exactly this class must escape')
     args = parser.parse_args()
 
+    design = args.rtl if args.rtl else [args.netlist]
     passed = failed = 0
     missed = set()
     unexpected = 0
@@ -115,7 +118,7 @@ def main():
                 missed.add(kind)
 
     # CLEAN MEMORIES
-    flags = simulate(args, 'clean', args.rtl + [args.bench] + args.kit_models, [])
+    flags = simulate(args, 'clean', design + [args.bench] + args.kit_models, [])
     if flags is None:
         record(False, "clean: the kit's models gave no verdict")
         unexpected += 1
@@ -133,7 +136,7 @@ def main():
             spec, addresses = fault(kind, *SHAPES[sram])
             plusargs.append(f'+fault{sram}={spec}')
             allowed[sram] = (spec, addresses)
-        flags = simulate(args, kind, args.rtl + [args.bench, args.fault_models], plusargs)
+        flags = simulate(args, kind, design + [args.bench, args.fault_models], plusargs)
         if flags is None:
             for sram in targets:
                 record(False, f'{kind}: SRAM {sram} gave no verdict', kind)
