@@ -239,6 +239,14 @@ Full scan has eight chains of equal length. Chain k enters on ``link_a_data[k]``
 lockup latch goes where a chain changes clock tree, and no chain ends on a synchronizer's first
 stage. Clock gates take ``scan_en`` on their test enable.
 
+In ``shift`` the tester's budgets count from the ``clk`` pin, ahead of the registers' clock by the
+whole insertion delay, so the scan inputs get hold buffers on their scan branch. The inputs that
+reach only functional D pins are don't-care while the chains shift, and they are bounded like
+asynchronous inputs. Hold on the scan flops' D pins is not checked in ``shift``, because with
+``scan_en`` high every scan flop takes its scan input. The scan shift check traces every scan enable
+back to the ``scan_en`` pad and shifts all chains with the functional inputs and clocks changing at
+random.
+
 The BIST runs an extended March C- with a solid background on every SRAM:
 up (w0); up (r0, w1, r1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The extra read in the
 second element makes an address with a missing decode visible even when the sense amplifier holds
