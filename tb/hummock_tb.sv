@@ -459,6 +459,92 @@ module hummock_tb;
     end
   endtask
 
+  // FACET CACHE
+  // A facet strobe whose cache reload meets a write of an unchanged table entry a few cycles later.
+  // The strobe reaches the pins about lead cycles ahead of the 32nd SPI edge.
+  task automatic facet_under_write(int facet, int column, real lead);
+    int address = facet * 32 + column;
+    reg_write(TABLE_ADDR, address);
+    fork
+      reg_write(TABLE_DATA, model.table_entry[address]);
+      begin
+        #(1260.0 - lead * period_ns);
+        link_strobe(1, facet, 300);
+      end
+    join
+  endtask
+
+  // Shots with two events on every column.
+  task automatic all_column_shots(int facet, int count);
+    bit [15:0] events[$];
+    for (int s = 0; s < count; s++) begin
+      events.delete();
+      for (int c = 0; c < 32; c++) add_events(events, c, 100 + 9 * c + s % 3, 2);
+      link_shot_events(0, facet, events, 300);
+    end
+  endtask
+
+  // SHOT TIME BY BANK AND BIN
+  // A pattern beat names the word on each lane, or none (-1).
+  typedef struct {
+    int a;
+    int b;
+  } word_pair_t;
+
+  int pattern_shots = 32;             // shots sent since the last facet strobe
+
+  // Word w of a bank lies at elevation bank + 4 * (w % 8), bins 4 * (24 + w / 8) onwards.
+  function automatic bit [15:0] pattern_event(int word, int bank, int position);
+    return event_word(bank + 4 * (word % 8), 4 * (24 + word / 8) + position);
+  endfunction
+
+  // PERF_SHOT_MAX of one shot alone, every shot inside one pixel of 32 shots.
+  task automatic timed_shot(word_pair_t beats[$], int bank, int position, output int cycles);
+    bit [15:0] value;
+    bit [15:0] a_data, b_data;
+    if (pattern_shots >= 31) begin
+      link_strobe(1, 0, 150);
+      pattern_shots = 0;
+    end
+    reg_write(PERF_SHOT_MAX, 0);
+    settle_write();
+    foreach (beats[i]) begin
+      a_data = beats[i].a >= 0 ? pattern_event(beats[i].a, bank, position) : 16'h0000;
+      b_data = beats[i].b >= 0 ? pattern_event(beats[i].b, bank, position) : 16'h0000;
+      link_beat(0, 0, i == 0, beats[i].a >= 0, a_data, beats[i].b >= 0, b_data);
+    end
+    link_idle(150 - beats.size());
+    pattern_shots++;
+    reg_read(PERF_SHOT_MAX, value);
+    cycles = value;
+  endtask
+
+  // The same traffic in any bank and at any bin of its words takes the same time. A link clock slip
+  // inside a pattern changes its time too, so a shot off the common value is measured once more.
+  task automatic pattern_timing(string name, word_pair_t beats[$], int banks, int positions, output int cycles);
+    int value[16];
+    int votes[int];
+    int again;
+    string seen = "";
+    for (int bank = 0; bank < banks; bank++)
+      for (int position = 0; position < positions; position++) begin
+        timed_shot(beats, bank, position, value[bank * positions + position]);
+        seen = {seen, $sformatf(" %0d", value[bank * positions + position])};
+      end
+    for (int k = 0; k < banks * positions; k++) votes[value[k]]++;
+    cycles = value[0];
+    foreach (votes[v]) if (votes[v] > votes[cycles]) cycles = v;
+    $display("%0d ns shot time of %s by bank and bin:%s", $time, name, seen);
+
+    for (int k = 0; k < banks * positions; k++)
+      if (value[k] != cycles) begin
+        timed_shot(beats, k / positions, k % positions, again);
+        if (again != cycles)
+          fail($sformatf("shot time of %s in bank %0d at bin %0d: %0d and %0d, the others %0d",
+                         name, k / positions, k % positions, value[k], again, cycles));
+      end
+  endtask
+
   // TESTS
   // Identity table, one facet. The power window holds the link at two events a cycle for six shot periods
   // while the previous pixel drains: lane A takes even columns and lane B odd ones, so each bank gets one
@@ -558,6 +644,29 @@ module hummock_tb;
     wait_idle();
     check_counters();
     if (shot_cycles > 300) fail($sformatf("shot retired after %0d cycles", shot_cycles));
+
+    // Table writes land while the cache of an out-of-order facet is still loading. Every column must
+    // keep its own entry, and the caches loaded in the background must serve the facets in order after it.
+    reg_write(FACETS, 3);
+    set_facet(1, 0, 1, 8);
+    set_facet(2, 0, 1, 8);
+    set_facet(3, 1, 1, 8);
+    reg_write(TABLE_ADDR, 32);
+    for (int c = 0; c < 32; c++) reg_write(TABLE_DATA, entry(1, 31 - c, 5));
+    for (int c = 0; c < 32; c++) reg_write(TABLE_DATA, entry(1, (c + 9) % 32, -3));
+    facet_under_write(2, 20, 3.5);
+    all_column_shots(2, 2);
+    link_strobe(1, 0, 300);
+    all_column_shots(0, 2);
+    link_strobe(1, 1, 300);
+    all_column_shots(1, 2);
+    facet_under_write(0, 9, 7.5);
+    all_column_shots(0, 2);
+    facet_under_write(2, 27, 5.5);
+    all_column_shots(2, 2);
+    link_strobe(1, 3, 10);
+    wait_idle();
+    check_counters();
   endtask
 
   // Stationary target across pixel and facet boundaries, facets in and out of order.
@@ -662,6 +771,39 @@ module hummock_tb;
     end
     for (int s = 0; s < 9; s++) link_strobe(0, 0, 300);
 
+    wait_idle();
+    check_counters();
+
+    // shot time of small patterns, alike in every bank and bin of a word
+    set_facet(0, 0, 1, 32);
+    begin
+      word_pair_t beats[$];
+      int single, pair, value;
+      beats = '{'{0, -1}};
+      pattern_timing("one increment", beats, 4, 1, single);
+      beats = '{'{0, 1}};
+      pattern_timing("two words in one beat", beats, 4, 1, pair);
+      if (pair != single + 1)
+        fail($sformatf("shot time %0d for two words of one bank, %0d for one: slot B must write one cycle after slot A", pair, single));
+      for (int n = 5; n <= 9; n += 2) begin
+        beats.delete();
+        repeat (n) beats.push_back('{0, 0});
+        pattern_timing($sformatf("%0d beats on one word", n), beats, 4, 4, value);
+      end
+      for (int n = 7; n <= 10; n += 3) begin
+        beats = '{'{1, 2}};
+        repeat (n) beats.push_back('{0, 0});
+        pattern_timing($sformatf("two words then %0d beats on one word", n), beats, 4, 4, value);
+      end
+      beats = '{'{1, 2}, '{3, 4}};
+      repeat (8) beats.push_back('{0, 0});
+      pattern_timing("four words then 8 beats on one word", beats, 4, 4, value);
+      beats.delete();
+      for (int i = 0; i < 6; i++) beats.push_back('{0, 1 + i});
+      pattern_timing("one word on lane A beside 6 others", beats, 4, 4, value);
+    end
+    set_facet(0, 1, 1, 32);
+    link_strobe(1, 0, 10);
     wait_idle();
     check_counters();
   endtask
@@ -909,7 +1051,11 @@ module hummock_tb;
     if (value[8]) fail("accepted BIST start shows as refused");
     model.table_loaded = 0;
     foreach (model.table_known[i]) model.table_known[i] = 0;
-    reg_write(BIST_SELECT, 9);
+    // no SRAM failed, so no first failing address was recorded
+    for (int sram = 0; sram < 10; sram++) begin
+      reg_write(BIST_SELECT, sram);
+      reg_expect(BIST_ADDR, 0, $sformatf("BIST_ADDR of SRAM %0d after a clean pass", sram));
+    end
     reg_expect(BIST_SELECT, 9, "BIST_SELECT");
 
     // a second pass shows running and not done until it ends
