@@ -39,12 +39,12 @@ class Netlist:
     def scan_flops(self):
         return [name for name, (cell, pins) in self.cells.items() if 'SCD' in pins]
 
-    # Loads of a net seen through buffers and inverters, with the polarity at each.
+    # Loads of a net seen through buffers, hold delay cells and inverters, with the polarity at each.
     def loads_through_buffers(self, net, inverted=False):
         found = []
         for name, pin in self.loads.get(net, []):
             cell, pins = self.cells[name]
-            if re.match(r'sg13g2_(buf|inv)_', cell) and pin == 'A':
+            if re.match(r'sg13g2_(buf|inv|dlygate4sd[123])_', cell) and pin == 'A':
                 output = pins.get('X') or pins.get('Y')
                 found += self.loads_through_buffers(output, inverted ^ cell.startswith('sg13g2_inv'))
             else:
