@@ -62,3 +62,12 @@ produce the figure.
      - not rerun
      - 980,955
      - 2026-12-23-second-signoff
+   * - whole run from a clean checkout
+     - routed, filled, sealed GDS; all checks
+     - +0.458
+     - 0
+     - -0.008 (shift, fast)
+     - 0 over full capacity
+     - density passes; 1,577 gap-fill width and space markers
+     - 985,834
+     - 2026-12-23-third-signoff, runs/signoff.csv

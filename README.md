@@ -11,48 +11,52 @@ it over SPI. It is one flat die in IHP SG13G2 with 77 pads, ten SRAMs and a 100 
 Routed layout of the landed RTL (`make picture`; runs/2026-12-23-second-signoff.rst): the four bank pairs facing their channels, the central channel,
 the north strip with the facet and return SRAMs, and the empty northeast keep-out.
 
-**The design is not signed off.** The flow reaches a routed, filled and sealed GDS, and one whole
-sign-off run has been made on it (21 checks passed, LVS and timing in every mode and corner among
-them). Its failures, and the fixes made since, are in `runs/2026-12-23-first-signoff.rst`; what is
-still open stands in `signoff/pending`.
+**The design is not signed off.** `make signoff` has run from a clean checkout to the filled, sealed
+GDS and through the whole sign-off run (`runs/2026-12-23-third-signoff.rst`): 26 checks passed, and
+the verdict was SIGNOFF FAIL on the gap fill's DRC markers and one 8 ps hold miss in shift. What is
+open stands in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen as of commit 66005f8. Synthesis gives 47,344 cells and 744,464 um2 of
+standard cells (858,641 um2 with scan), which at 53% utilization give a core of 1,994.9 x 1,995.8 um
+and a die of 2,721.6 um square. After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Targets and results
 
-Placed figures are from the CI run of commit 06f46bb. Routed figures are from the sign-off run of the
-rebuilt layout of the landed RTL (`runs/2026-12-23-second-signoff.rst`), and DRC and LVS from the whole
-run of the layout before it (`runs/2026-12-23-first-signoff.rst`). "Bench" is the sign-off bench check
-of the twelve testbench runs.
+Routed figures are from the whole sign-off run of commit 66005f8 from a clean checkout
+(`runs/2026-12-23-third-signoff.rst`, figures in `runs/signoff.csv`). "Bench" is the sign-off bench
+check of the twelve testbench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.372 ns placed; +0.415 ns routed and extracted | CI timing report; sign-off slack |
-| Hold, 50 ps uncertainty | slack >= 0 | func and bist: +0.176 ns slow, -0.015 ns fast at one SRAM input; shift: -2.19 ns | sign-off slack (pending) |
+| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.458 ns routed and extracted | sign-off slack |
+| Hold, 50 ps uncertainty | slack >= 0 | func and bist pass at every corner; shift: -0.008 ns at one scan input at the fast corner | sign-off slack (pending) |
 | Port budgets | as the limits | passed in every mode | sign-off sdc |
 | Shot retired | <= 300 cycles | 271 cycles | bench `shot_cycles` |
 | Closed buffer drained | <= 2,400 cycles | 2,048 cycles | bench `drain_cycles` |
 | Events lost at link peak | 0 | 0 | bench `peak_lost_events` |
-| Cells | about 30,000 (ceiling 60,000) | 47,066 after synthesis | synthesis |
+| Cells | about 30,000 (ceiling 60,000) | 47,344 after synthesis | sign-off size |
 | Utilization | 53% | 52.8% (56.2% with placement repair) | floorplan check |
-| Static IR drop at the workload | <= 1.6% per rail | 1.36% VDD, 1.02% VSS at 121 mW | sign-off ir |
-| Decap | >= 75% of empty row area | 88.0% | decap check |
-| Spare groups | 2% of instances, 150 um reach | 2.37%, every cell within 124 um | spare check |
-| LVS | clean | passed (layout before the rebuild) | sign-off lvs |
+| Static IR drop at the workload | <= 1.6% per rail | 1.35% VDD, 1.02% VSS at 121 mW | sign-off ir |
+| Decap | >= 75% of empty row area | 81.4% | decap check |
+| Spare groups | 2% of instances, 150 um reach | 2.36%, every cell within 123 um | spare check |
+| LVS | clean | passed | sign-off lvs |
 | Antenna | clean | passed | sign-off antenna |
-| DRC and density | clean | 15 windows of 800 um under the Metal2, Metal3 and Metal5 floors over the SRAMs | sign-off drc (pending) |
+| DRC and density | clean | density passes; 1,577 width and space markers of the gap fill | sign-off drc (pending) |
 | Signal layers, routing rules | Metal1 to Metal5, clean | router's rules pass; routing within Metal5, but the bond pads carry the ports on TopMetal2 | sign-off routing (top_layer pending) |
-| Scan | 8 equal chains | 8 chains of 982 to 983 flops, all shift | scan shift simulation |
-| BIST fault classes | all caught | 8 classes in 3 SRAM kinds caught | BIST fault simulation |
+| Scan | 8 equal chains | 8 chains of 983 to 984 flops, all shift on the final netlist | scan shift simulation |
+| BIST fault classes | all caught | 8 classes in 3 SRAM kinds caught, on the RTL and the final netlist | BIST fault simulation |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 76.7% and above 70% | sign-off mutants (pending) |
+| Mutants | 85% of 30, 70% of 20 | 86.7% and 95% | sign-off mutants |
 
 ## Layout
 
 | item | value |
 |---|---|
 | Die | 2,721.6 um square |
-| Core | 1,993.4 x 1,995.8 um |
-| Pair channel, central channel | 143.6 um, 416.5 um |
-| Standard-cell area after synthesis | 741,605 um2 (plus 114,133 um2 of scan) |
+| Core | 1,994.9 x 1,995.8 um |
+| Pair channel, central channel | 143.6 um, 417.9 um |
+| Standard-cell area after synthesis | 744,857 um2 (plus 114,177 um2 of scan) |
 | Bank queue depth | 4 (53,323 cells at 8, 47,408 at 4) |
 
 ## Using the repository
@@ -82,19 +86,15 @@ inputs changed.
 
 ## Status
 
-Closed: the specification, the RTL of every unit, the self-checking testbench with twelve runs, the
-protocol models, the constraints of the three modes, the flow through global placement with scan, the
-back end to a sealed GDS, and the project's own checks of floorplan, scan, reset, memory test, clock
-latency, decap and spares.
+Closed: the specification, the RTL (frozen), the self-checking testbench with twelve runs, the
+protocol models, the constraints of the three modes, the flow from synthesis through an ECO stage on
+the routed layout to a sealed, filled GDS, the project's own checks, and a whole sign-off run from a
+clean checkout.
 
-Open:
+Open (`signoff/pending`):
 
-- The mutant score is below its bar.
-- No whole sign-off run of the landed commit exists: the rebuilt layout was judged without DRC, LVS
-  and the function group, which ran on the layout before it.
-- Hold in shift and one 15 ps hold miss at the fast corner, removal of the SPI frame reset in shift, and
-  two crossing items about the reset requests.
-- Metal density over the SRAM columns, and the pad ports' pins on TopMetal2 (`signoff/pending`).
+- The gap fill leaves fill pieces under 1 um wide and spaces under 0.42 um on Metal2 to Metal5.
+- One scan input misses hold by 8 ps in shift at the fast corner.
+- The pad ports' pins on TopMetal2, which the routing check counts as signal routing.
 - The cell count is above the planned 30,000, because the 64-entry link FIFO and the facet caches are
   flip-flops.
-- RTL freeze is not declared.
