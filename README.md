@@ -16,8 +16,8 @@ GDS and through the whole sign-off run (`runs/2026-12-23-third-signoff.rst`): 26
 the verdict was SIGNOFF FAIL on the gap fill's DRC markers and one 8 ps hold miss in shift. What is
 open stands in `signoff/pending`.
 
-**RTL freeze.** The RTL is frozen as of commit 66005f8. Synthesis gives 47,344 cells and 744,464 um2 of
-standard cells (858,641 um2 with scan), which at 53% utilization give a core of 1,994.9 x 1,995.8 um
+**RTL freeze.** The RTL is frozen as of commit 66005f8. Synthesis gives 47,344 cells and 744,857 um2 of
+standard cells (859,033 um2 with scan), which at 53% utilization give a core of 1,994.9 x 1,995.8 um
 and a die of 2,721.6 um square. After freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
