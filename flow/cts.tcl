@@ -15,7 +15,13 @@ set_cts_config -sink_clustering_size 8 \
 estimate_parasitics -placement
 # The builder's own rule is left off, because every trunk gets the rule below. The buffer distance is left to the
 # builder, since 200 um took the tree from 17 to 44 levels.
-clock_tree_synthesis -max_skew 0.15 -apply_ndr none
+# The SRAM clock pins are given a latency of -sram_clock_lead before the tree is built, so that the tree clocks the
+# SRAMs that much ahead of the registers. Their inputs then need that much less hold, which their 0.8 to 1.0 ns
+# of library hold time at the slow corner made the largest call for hold cells; the read paths gain the same time
+# and the write paths lose it.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_latency -$sram_clock_lead $sram_clock_pins
+layout_clock_tree_with_pin_latency -max_skew 0.15 -apply_ndr none
 
 # CLOCK TRUNKS
 # A clock net whose pins span more than a fifth of the 2 mm core is a trunk, and trunks are routed at double
@@ -51,7 +57,7 @@ set_propagated_clock [all_clocks]
 # TIMING REPAIR
 # The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner, so hold is repaired with 0.1 ns in hand.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05
+layout_repair_failing_setup 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 

@@ -1,25 +1,44 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 source $flow_dir/scan.tcl
+source $flow_dir/ties.tcl
+source $flow_dir/fanout_trees.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $::env(SDC_FILE)
 source $flow_dir/wires.tcl
 
 # GLOBAL PLACEMENT
+# The first placement goes by wire length alone. Timed before their buffers exist, scan_en, the resets and the
+# tie nets read slacks of -6 ns, and timing-driven placement then strung repair buffers along them.
 set place_density [expr {$target_utilization + 0.1}]
-global_placement -timing_driven -density $place_density -random_seed 1
+global_placement -density $place_density -random_seed 1
 
 # SCAN CHAINS
 # Chains are stitched by the first placement. The lockup latches start at their launching flops and are
 # legalized with the repair buffers.
 scan_stitch_chains $scan_chain_count $build_dir/scan_chains.txt
+
+# TIES AND FANOUT TREES
+# Each constant gets tie cells near the pins that it holds, and each wide net a placed buffer tree, before any
+# repair sees them.
+tie_split_nets
+tie_hold
+fanout_tree_nets
 global_connect
 
 # BUFFERING
-# Resets, scan_en and other wide nets get their buffer trees here, since synthesis leaves them to the layout.
+# Design repair sizes the trees and mends the slew, load and fanout of the remaining nets.
+layout_keep_ties
 estimate_parasitics -placement
 repair_design
+detailed_placement
+
+# TIMING-DRIVEN PLACEMENT
+# With every wide net buffered, an incremental timing-driven placement moves and sizes cells for the paths that
+# miss, and gives slack beyond the target back for area.
+layout_spend_slack
+global_placement -incremental -timing_driven -density $place_density -random_seed 1
 
 # LEGALIZATION
 detailed_placement

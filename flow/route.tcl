@@ -9,7 +9,8 @@ source $flow_dir/wires.tcl
 
 # SRAM ANTENNAS
 # The SRAM abstracts carry no antenna values, so the router's check passes nets across their edges that break
-# the rule in the layout. Every SRAM input and every gate that an SRAM output drives gets a diode beside it.
+# the rule in the layout. Every SRAM input that no tie cell holds, and every gate that an SRAM output drives, gets
+# a diode beside it.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -19,11 +20,18 @@ proc add_diode {block master net x y name} {
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
 }
+# A net that a tie cell drives is held by the tie's own diffusion, and gets no diode.
+proc tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [tie_driven $net]} continue
     if {[$iterm isInputSignal]} {
       lassign [$iterm getAvgXY] found x y
       if {!$found} { lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y }
@@ -55,7 +63,7 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "TIMING groute_before_repair %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-repair_timing -setup -setup_margin 0.05
+layout_repair_failing_setup 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_report_file $build_dir/groute_congestion.rpt

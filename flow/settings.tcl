@@ -45,3 +45,7 @@ set signal_top_layer Metal5
 
 # SCAN
 set scan_chain_count 8
+
+# CLOCK TREES
+# The SRAM clock pins lead the registers' by this much (the plan, section Clock trees).
+set sram_clock_lead 0.4

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
 set build_dir $::env(BUILD_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
