@@ -14,7 +14,7 @@ include Makefile.handoff
 
 # CI
 test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest checks
+      check-constraints-selftest check-cells-selftest checks
 
 # FUNCTION
 function:
@@ -28,7 +28,7 @@ model:
 # The layout is rebuilt to the filled GDS, the project's own checks run on it, the hand-off views are written and
 # read back with the final netlist's simulations, then the sign-off command runs.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: finish checks check-clocks check-decap check-spares check-layout-selftest report-ports
+signoff: finish checks check-clocks check-decap check-spares check-cells check-layout-selftest report-ports report-repair report-sram
 	$(MAKE) handoff
 	signoff run $(CONFIG) --out build/signoff/hummock -j $(THREADS) $(SIGNOFF_ARGS)
 
