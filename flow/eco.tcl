@@ -23,9 +23,9 @@ if {$repair eq "setup"} {
   set_false_path -to [all_outputs]
 }
 proc report_stage {name} {
-  puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $name \
-    $::mode $::corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
-    [sta::total_negative_slack -min]]
+  puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f setup_end %s hold_end %s" \
+    $name $::mode $::corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+    [sta::total_negative_slack -min] [worst_endpoint max] [worst_endpoint min]]
 }
 report_stage eco_before
 # The setup session also mends slew and capacitance on the extracted wires, so it always runs. The port nets

@@ -55,3 +55,11 @@ foreach macro $macro_masters {
 
 # Pads, clock gates and the bus holder are instantiated by hand only.
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# The endpoint of the worst path over every path group, printed beside the worst slack, so that a record does not
+# take the first group's path in a report for the worst one.
+proc worst_endpoint {delay} {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} { return none }
+  return [get_full_name [get_property [lindex $paths 0] endpoint]]
+}

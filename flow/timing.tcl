@@ -18,8 +18,9 @@ if {$stage in {route final}} {
 }
 
 set mode $::env(MODE)
-puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $stage $mode $corner \
-  [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f setup_end %s hold_end %s" \
+  $stage $mode $corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
+  [sta::total_negative_slack -min] [worst_endpoint max] [worst_endpoint min]]
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
