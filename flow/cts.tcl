@@ -55,9 +55,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
-# The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner, so hold is repaired with 0.1 ns in hand.
+# Setup is repaired to 0.2 ns on the paths that miss it, so that the functional paths keep release 1.0's 0.185 ns at
+# sign-off. Hold is repaired with 0.1 ns in hand.
 estimate_parasitics -placement
-layout_repair_failing_setup 0.05
+layout_repair_failing_setup 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 

@@ -63,7 +63,7 @@ global_route -congestion_report_file $build_dir/groute_congestion.rpt
 estimate_parasitics -global_routing
 puts [format "TIMING groute_before_repair %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-layout_repair_failing_setup 0.05
+layout_repair_failing_setup 0.2
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -congestion_report_file $build_dir/groute_congestion.rpt
