@@ -1,7 +1,7 @@
 Hummock-HIST release 1.0
 ========================
 
-Release 1.0 is commit the commit that carries this note, tagged ``v1.0``. It holds the frozen RTL, its testbench and models,
+Release 1.0 is commit be6290f, the commit that first carried this note. It holds the frozen RTL, its testbench and models,
 the constraints of the three modes, the layout flow to a filled, sealed GDS, the hand-off views and
 the sign-off configuration. The figures below come from the closing whole sign-off run of commit
 68ae312 from a clean checkout (``runs/2026-12-23-closing-signoff.rst``, ``runs/signoff.csv``); the

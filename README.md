@@ -18,7 +18,7 @@ filled, sealed GDS, the own checks, the hand-off views and the whole sign-off ru
 PASS with 29 checks passed and nothing pending (`runs/2026-12-23-closing-signoff.rst`). The release
 run with the release bars (`signoff run --release`) repeats the whole run and has not been run.
 
-Release 1.0 is tagged `v1.0`; `doc/release-1.0.rst` lists what it contains.
+Release 1.0 is commit be6290f; `doc/release-1.0.rst` lists what it contains.
 
 **RTL freeze.** The RTL is frozen as of commit 66005f8; later changes touched the testbench, the
 constraints and the layout flow only. Synthesis gives 47,344 cells by sign-off's count (47,287 in
