@@ -59,6 +59,8 @@ set_propagated_clock [all_clocks]
 # sign-off. Hold is repaired with 0.1 ns in hand.
 estimate_parasitics -placement
 layout_repair_failing_setup 0.2
+# Slack beyond 0.25 ns is then given back for power and area: cells are sized down and buffers taken out.
+repair_timing -recover_power 100 -setup_margin 0.25
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 

@@ -13,6 +13,10 @@ extract_for_corner eco_$::env(ECO_TO)
 
 set mode $::env(MODE)
 set repair $::env(ECO_REPAIR)
+# A last setup round (setup_last) runs only where setup misses its margin: each round reroutes every net whose pins
+# changed or moved, and a round with no path to repair once took 0.17 ns from the worst path that way.
+set always_run [expr {$repair eq "setup"}]
+if {$repair eq "setup_last"} { set repair setup }
 set margin $::env(ECO_MARGIN)
 set check [expr {$repair eq "setup" ? "max" : "min"}]
 
@@ -30,7 +34,7 @@ proc report_stage {name} {
 report_stage eco_before
 # The setup session also mends slew and capacitance on the extracted wires, so it always runs. The port nets
 # end on the bond pads, which the flow's views time apart from sign-off, and are left alone.
-if {[sta::worst_slack -$check] >= $margin && $repair ne "setup"} {
+if {[sta::worst_slack -$check] >= $margin && !$always_run} {
   puts "ECO $mode $corner $repair nothing to repair"
   write_db $build_dir/$::env(ECO_TO).odb
   exit

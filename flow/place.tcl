@@ -11,7 +11,6 @@ source $flow_dir/wires.tcl
 # GLOBAL PLACEMENT
 # The first placement goes by wire length alone. Timed before their buffers exist, scan_en, the resets and the
 # tie nets read slacks of -6 ns, and timing-driven placement then strung repair buffers along them.
-set place_density [expr {$target_utilization + 0.1}]
 global_placement -density $place_density -random_seed 1
 
 # SCAN CHAINS

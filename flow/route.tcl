@@ -8,9 +8,10 @@ set_propagated_clock [all_clocks]
 source $flow_dir/wires.tcl
 
 # SRAM ANTENNAS
-# The SRAM abstracts carry no antenna values, so the router's check passes nets across their edges that break
-# the rule in the layout. Every SRAM input that no tie cell holds, and every gate that an SRAM output drives, gets
-# a diode beside it.
+# The SRAM abstracts carry no antenna values, so the router's check passes nets into them that break the rule in
+# the layout. Every SRAM input that no tie cell holds gets a diode beside it. The gates that an SRAM output drives
+# are left to antenna repair: the router knows their gate areas and lacks only the SRAM driver's diffusion, which
+# would protect them, so its check can only report too much there.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
@@ -31,20 +32,11 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [tie_driven $net]} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      if {!$found} { lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y }
-      add_diode $block $diode_master $net $x $y sram_diode_$diodes
-      incr diodes
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load eq $iterm || ![$load isInputSignal]} continue
-        set box [[$load getInst] getBBox]
-        add_diode $block $diode_master $net [$box xMin] [$box yMin] sram_diode_$diodes
-        incr diodes
-      }
-    }
+    if {$net eq "NULL" || [$net isSpecial] || [tie_driven $net] || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]] x y }
+    add_diode $block $diode_master $net $x $y sram_diode_$diodes
+    incr diodes
   }
 }
 puts "ANTENNA sram_diodes $diodes"

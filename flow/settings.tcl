@@ -12,6 +12,9 @@ set pad_ring_offset 140.0
 set core_ring_space 40.0
 set macro_edge_gap 4.0
 set macro_halo 4.0
+# Placement packs the cells to this density within the core's 53%. At 0.63 the layout held 1.3% more cell area
+# than at 0.80, in repair buffers on the longer wires; routing at 0.80 still ends without overflow or markers.
+set place_density 0.80
 set pair_channel_min 70.0
 
 # PADS
