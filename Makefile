@@ -27,10 +27,12 @@ model:
 # FULL SIGN-OFF
 # The layout is rebuilt to the filled GDS, the project's own checks run on it, the hand-off views are written and
 # read back with the final netlist's simulations, then the sign-off command runs.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the sign-off run's cores
+# apart from the flow's THREADS; the layout comes out the same at any thread count.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff: finish checks check-clocks check-decap check-spares check-cells check-layout-selftest report-ports report-repair report-sram
 	$(MAKE) handoff
-	signoff run $(CONFIG) --out build/signoff/hummock -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # PICTURES
 doc/figures/placed.png: build/hummock/place.def scripts/layout_picture.tcl

@@ -96,3 +96,15 @@ reason = "A FIFO word is read only once the synchronized Gray write pointer show
 scheme = "qualified"
 from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
 reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
+
+# RELEASE 1.1 GOALS
+# The project's own goals for release 1.1, beside the specification's limits: standard-cell area 5% under
+# release 1.0's 987,732 um2, and the worst functional setup path at the slow corner no worse than release 1.0's
+# +0.185 ns (the scan-in branches are false in func, so the func figure is that of the functional paths).
+[[goal]]
+figure = "cell_area_um2"
+max = 938000
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.185
