@@ -12,8 +12,8 @@ Each component of the DEF gets one origin, by its master and its name:
   ties          every other tie cell
   synthesis     an instance of the synthesized netlist, under its own name
 
-A component that fits none of these stops the count, and so does a DEF or netlist that cannot be read. Two
-more figures come from the nets: tie cells whose net reaches an SRAM pin, and antenna diodes on a net that a tie
+A component that fits none of these stops the count, and so does a DEF or netlist that cannot be read. Areas
+leave out the SRAMs and the pads. Two more figures come from the nets: tie cells whose net reaches an SRAM pin, and antenna diodes on a net that a tie
 cell drives, where a diode protects nothing.
 
   count_cells.py --def final.def --netlist synth.v [--lef F ...] [--max NAME=N ...] [--csv OUT]
@@ -156,9 +156,10 @@ def count(def_path, netlist_path, lef_paths):
         if lef_paths:
             if master not in sizes:
                 raise CountError(f"no LEF size for {master}")
-            areas[origin] += sizes[master]
-            if (origin != "physical" or master == DIODE_MASTER) and not NOT_STDCELL.match(master):
-                stdcell_area += sizes[master]
+            if not NOT_STDCELL.match(master):
+                areas[origin] += sizes[master]
+                if origin != "physical" or master == DIODE_MASTER:
+                    stdcell_area += sizes[master]
         masters.setdefault(origin, {}).setdefault(master, 0)
         masters[origin][master] += 1
 
