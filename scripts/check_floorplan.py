@@ -29,6 +29,8 @@ GRID_LAYERS = {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}
 FILL_MASTER = re.compile(r"sg13g2_(fill|decap)_\d+$")
 SCAN_OUT_PIN = "A1"                 # scan input of the multiplexer in cell_scan_out
 PASS_THROUGH_MASTER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
+# Repair may carry a scan path through a pair of inverters; a chain that reaches a scan input inverted is broken.
+INVERTER_MASTER = re.compile(r"sg13g2_inv_\d+$")
 
 
 class Report:
@@ -531,6 +533,9 @@ def check_scan(report, design):
                 problems.append(f"chain {chain}: {len(targets)} scan loads after {length} flops on net {net}")
                 break
             component, pin = targets[0]
+            if pin.endswith(" inverted"):
+                problems.append(f"chain {chain}: {component} {pin.split()[0]} reached inverted after {length} flops")
+                break
             if component == end_mux:
                 break
             if component in seen:
@@ -578,27 +583,35 @@ def driver_of(design, net, output_pins):
 
 
 def scan_targets(design, pin_net, net, scan_flops, end_mux):
-    """Scan inputs, lockup latches and the output multiplexer that a net reaches through buffers."""
+    """Scan inputs, lockup latches and the output multiplexer that a net reaches through buffers and pairs of
+    inverters. A target reached through an odd number of inverters is returned with its pin marked inverted."""
     found = []
-    pending = [net]
+    pending = [(net, False)]
     visited = set()
     while pending:
-        current = pending.pop()
-        if current in visited:
+        current, inverted = pending.pop()
+        if (current, inverted) in visited:
             continue
-        visited.add(current)
+        visited.add((current, inverted))
         for component, pin in design.nets.get(current, []):
             master = design.components.get(component, ("",))[0]
+            target = None
             if component in scan_flops and pin == "SCD":
-                found.append((component, pin))
+                target = (component, pin)
             elif master.startswith("sg13g2_dllrq") and pin == "D":
-                found.append((component, pin))
+                target = (component, pin)
             elif component == end_mux and pin == SCAN_OUT_PIN:
-                found.append((component, pin))
+                target = (component, pin)
             elif PASS_THROUGH_MASTER.match(master) and pin == "A":
                 following = pin_net.get((component, "X"))
                 if following:
-                    pending.append(following)
+                    pending.append((following, inverted))
+            elif INVERTER_MASTER.match(master) and pin == "A":
+                following = pin_net.get((component, "Y"))
+                if following:
+                    pending.append((following, not inverted))
+            if target:
+                found.append((target[0], target[1] + " inverted" if inverted else target[1]))
     unique = {}
     for component, pin in found:
         unique.setdefault(component, pin)
