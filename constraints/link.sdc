@@ -8,10 +8,19 @@ set_input_delay {*}$outside -min 1.0 $link_inputs
 # SCAN-IN BRANCHES
 # link_a_data[0] to link_a_data[7] double as the eight scan inputs, and each also drives the SCD pin of its chain's
 # first flop. In func and bist scan_en is held low, so every scan flop takes D and no SCD pin reaches a register.
-# The scan flop's Liberty gives the SCD arc no SCE condition, so the timer would time these branches all the same.
-# They are false here and timed in shift, and no other SCD pin is reached from these ports. The equivalence check
-# of the placed, stitched netlist with the RTL, under scan_en held at 0, proves that the branches change nothing.
+# The scan flop's Liberty gives the SCD arc no SCE condition, so the timer would time these branches against the
+# functional bound all the same. The heads are the SCD pins that the eight ports reach, found once the chains are
+# stitched, and nothing but those ports reaches them. The equivalence check of the placed, stitched netlist with
+# the RTL, under scan_en held at 0, proves that the branches change nothing here; shift times them.
 set scan_in_ports [get_ports {link_a_data[0] link_a_data[1] link_a_data[2] link_a_data[3] link_a_data[4]
   link_a_data[5] link_a_data[6] link_a_data[7]}]
-set_false_path -from $scan_in_ports -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"] \
-  -filter "name == SCD"]
+set scan_heads {}
+foreach pin [get_fanout -from $scan_in_ports -endpoints_only -flat] {
+  if {[get_name $pin] eq "SCD"} { lappend scan_heads $pin }
+}
+if {[llength $scan_heads]} {
+  # Scan-in branches keep only the bound of the shift period, 40 ns, as a crossing keeps a bound (see above).
+  set_max_delay 40.0 -ignore_clock_latency -to $scan_heads
+  # Scan-in branches: their hold is left to shift (see above).
+  set_false_path -hold -to $scan_heads
+}

@@ -100,7 +100,8 @@ reason = "Held from before the request or answer toggle until the next frame, an
 # RELEASE 1.1 GOALS
 # The project's own goals for release 1.1, beside the specification's limits: standard-cell area 5% under
 # release 1.0's 987,732 um2, and the worst functional setup path at the slow corner no worse than release 1.0's
-# +0.185 ns (the scan-in branches are false in func, so the func figure is that of the functional paths).
+# +0.185 ns (the scan-in branches keep only a 40 ns bound in func, so the func figure is that of the functional
+# paths).
 [[goal]]
 figure = "cell_area_um2"
 max = 938000
