@@ -20,12 +20,8 @@ if {$repair eq "setup_last"} { set repair setup }
 set margin $::env(ECO_MARGIN)
 set check [expr {$repair eq "setup" ? "max" : "min"}]
 
-# The flow extracts the port nets with the bond pads and times them slower than sign-off does, so the setup
-# session leaves the port paths to sign-off and repairs the paths between registers.
-if {$repair eq "setup"} {
-  set_false_path -from [all_inputs -no_clocks]
-  set_false_path -to [all_outputs]
-}
+# Port paths are repaired too: since the flow reads the kit's I/O Liberty and the LEF's cut resistances, its port
+# slacks agree with sign-off's within 20 ps. The port nets themselves stay as they are (see below).
 proc report_stage {name} {
   puts [format "TIMING %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f setup_end %s hold_end %s" \
     $name $::mode $::corner [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] \
