@@ -3,7 +3,7 @@ Hummock-HIST design review
 
 The plan was read against the requirements, and concrete cases were worked through it by hand from
 the kit's Liberty and LEF figures. No simulation or layout was run for
-the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25. Each row gives the failing case, its
+the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, and the area recovery of release 1.1 added R26 to R30. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -219,3 +219,37 @@ testbench's ``+test=`` argument.
      - The plan's corner table says so, and the SRAM hold figures at the fast corner are marked as
        resting on that view.
      - the plan, section Corners
+   * - R26
+     - Timing-driven placement timed ``scan_en``, the resets and the tie net before they had buffers, and
+       strung repair chains along them: 10,035 repair buffers in release 1.0, 1,139 of them on a tie net.
+     - medium
+     - Ties of at most eight nearby pins and placed buffer trees on every net of 24 loads or more are built
+       from a wire-length placement; the placement is timed only after that.
+     - ``make check-cells`` (bounds on repair cells, SRAM ties and tie-net diodes); run record "Area
+       recovery on the frozen RTL"
+   * - R27
+     - A run record took the first path group's report in a flow log for the worst path, and compared a
+       recovery path at +2.14 ns in the flow with +2.25 ns at sign-off as if it were +0.137 ns.
+     - low
+     - The flow's ``TIMING`` lines name the endpoint of the worst setup and hold path beside the slack.
+     - ``flow/eco.tcl``, ``flow/timing.tcl``; run record, section Reset recovery
+   * - R28
+     - ``func`` and ``bist`` time the scan inputs into the chain heads' ``SCD`` pins, because the scan flop's
+       Liberty gives ``SCD`` no ``SCE`` condition; the worst ``func`` path of release 1.0 was one of them.
+     - low
+     - In ``func`` and ``bist`` the paths into the eight chain heads' ``SCD`` pins keep only the 40 ns bound
+       of the shift period and no hold check.
+     - equivalence of the placed, stitched netlist with the RTL under ``scan_en`` = 0 (``make
+       equivalence``); ``shift`` still times them
+   * - R29
+     - Timing-driven placement leaves inverter pairs on flop outputs, and the floorplan check's chain
+       trace, which passed buffers only, lost the chains.
+     - low
+     - The trace passes pairs of inverters and fails a chain that reaches a scan input inverted.
+     - ``check-floorplan-selftest``, case ``scan_inverted``
+   * - R30
+     - An ECO setup round with no path to repair still reroutes every net whose pins changed, and once took
+       0.17 ns from the worst path.
+     - low
+     - The ECO's last setup round runs only where setup misses its margin.
+     - ``flow/eco.tcl``, ``Makefile.layout``

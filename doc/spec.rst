@@ -251,32 +251,40 @@ flat netlist. Its 7,866 flip-flops equal the registers of the flat netlist.
      - 0
      - 2.0%
 
-Scan and repair are added in the layout. Scan swaps the 7,866 flip-flops for scan flops, which adds
-114,177 um2 but no cells. The last full layout adds the following cells to the synthesized netlist.
+Scan and repair are added in the layout. Scan swaps the 7,866 flip-flops for scan flops, which adds about
+114,000 um2 but no cells. ``make check-cells`` counts the final layout's cells by origin; release 1.1 holds
+these besides its synthesized cells (run record "Area recovery on the frozen RTL"):
 
 .. list-table::
    :header-rows: 1
 
    * - addition
-     - cells
-   * - timing repair buffers
-     - 10,035
-   * - tie cells at the SRAMs' constant pins, 1,263 of which drive only an antenna diode
-     - 2,526
+     - 1.0 cells
+     - 1.1 cells
+   * - setup and design repair: buffer trees, slew, load and timing buffers, remapped gates
+     - 10,858
+     - 7,184
+   * - hold repair cells
+     - 1,659
+     - 417
+   * - tie cells, for the SRAMs' constant pins and the unreset flops
+     - 2,528
+     - 1,041
    * - spare groups, ties included
      - 1,920
-   * - hold repair cells
-     - 1,429
+     - 1,600
    * - clock tree buffers and inverters
      - 1,415
-   * - fanout, slew and capacitance buffers
-     - 636
-   * - lockup latches
-     - 9
+     - 1,421
+   * - lockup latches and their ties
+     - 18
+     - 6
+   * - antenna diodes
+     - 3,254
+     - 1,450
 
-Repair also remaps 188 gates and removes or renames 4,629 synthesized cells. The last full layout thus
-holds 60,825 cells besides decap, fill and antenna diodes. Sign-off counts the cells of the synthesized
-netlist.
+Repair also sizes, removes or rewrites synthesized cells, so the final layout holds 43,300 of them. Sign-off
+counts the cells of the synthesized netlist.
 
 Memories
 --------
@@ -398,10 +406,15 @@ SRAMs and test muxes
 ^^^^^^^^^^^^^^^^^^^^
 
 Each SRAM clock pin is driven by its own latch clock gate, and that gate is a sink of the register tree. We
-keep it there rather than on a separate macro tree, so that the SRAM pins are balanced to the registers that
-launch into them and capture their read data. After routing the SRAM clock pins arrive between 23 ps before and
-74 ps after the mean register arrival at the slow corner. The test clock muxes sit at the head of the link and
-SPI subtrees, and their clk input is one sink of the clk tree.
+keep it there rather than on a separate macro tree, so that the SRAM pins stay tied to the registers that
+launch into them and capture their read data. The SRAM inputs ask 0.8 to 1.0 ns of hold at the slow corner,
+so the tree clocks the SRAMs 0.4 ns ahead of the registers: every SRAM clock pin gets a latency of -0.4 ns
+before the tree is built, and the builder turns it into skew (the floorplan settings hold the lead). On the
+release 1.1 layout the SRAM clock pins arrive 0.29 to 0.46 ns before the registers' mean at the slow corner.
+The hold cells on nets into the SRAMs fell from 945 to 106; the write paths lose the lead and the read paths
+gain it, and neither binds (run record "Area recovery on the frozen RTL", section SRAM hold and clock
+arrival). The test clock muxes sit at the head of the link and SPI subtrees, and their clk input is one sink
+of the clk tree.
 
 Results
 ^^^^^^^
@@ -442,6 +455,22 @@ The tree itself is unchanged by the script, and the differences come from routin
 spacing. Every figure stays well inside the limits of the clock check, which are 10% of the period for skew and
 40% for insertion delay.
 
+Ties and wide nets
+~~~~~~~~~~~~~~~~~~
+
+Synthesis leaves one tie cell for each constant, wired to every pin it holds: the ``RESET_B`` pins of the
+6,042 flops without a reset, and the SRAMs' fixed and unused inputs. After the first placement each constant
+is cut into groups of at most eight pins within one 80 um tile, and each group gets one tie cell at its
+middle, which repair leaves as it is. A tie's diffusion holds its net, so tied SRAM pins get no antenna diode.
+
+Every other net of 24 loads or more, clock nets aside, gets a placed buffer tree before any repair: its loads
+are split in halves along the wider side of their box until each part holds at most eight, each part gets a
+buffer at its middle, and the buffers are split the same way up to the driver. That serves ``scan_en`` (7,886
+loads, 1,128 buffers in four levels) and the seven reset multiplexers, of 29 to 1,127 loads (262 buffers in
+all). Synthesis has already buffered the wide logic nets. Only then is the
+placement timed: timed before these nets had buffers, it read slacks of -6.5 ns on them and strung repair
+chains along them, which held most of release 1.0's 10,035 repair buffers.
+
 Test
 ----
 
@@ -458,7 +487,11 @@ their hold is checked and repaired like any other. The tester's budgets count fr
 ahead of the registers' clock by the whole insertion delay, so the scan inputs get hold buffers on
 their scan branch. The tester changes the functional inputs only while ``scan_en`` is high and holds
 them through capture, so they are bounded like asynchronous inputs. For the same reason the scan
-inputs' hold is not checked at functional D pins. The scan shift check traces every scan enable back
+inputs' hold is not checked at functional D pins. In ``func`` and ``bist``, where ``scan_en`` is held low, the
+paths from the scan inputs into the chain heads' ``SCD`` pins keep only the shift period's 40 ns bound and no
+hold check: the scan flop's Liberty gives the ``SCD`` arc no ``SCE`` condition, so the timer would time them
+against the functional bound all the same. The equivalence check of the
+placed, stitched netlist with the RTL under ``scan_en`` and ``test_mode`` at 0 proves that they change nothing. The scan shift check traces every scan enable back
 to the ``scan_en`` pad and shifts all chains with the functional inputs and clocks changing at
 random.
 

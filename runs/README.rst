@@ -80,3 +80,31 @@ produce the figure.
      - none; SIGNOFF PASS
      - 987,732
      - 2026-12-23-closing-signoff, runs/signoff.csv
+   * - release 1.0 rebuilt from commit be6290f, counted with the 1.1 scripts
+     - final database
+     - +0.137 (flow); +0.185 functional at sign-off
+     - 0
+     - +0.090
+     - -
+     - -
+     - 987,732
+     - 2026-12-23-area-recovery
+   * - area recovery trials (16 layouts)
+     - clock tree or final database
+     - -2.447 to +0.526
+     - -
+     - -
+     - -
+     - -
+     - 930,562 to 949,907
+     - 2026-12-23-area-recovery, section Attempts
+   * - release 1.1 record run from a clean checkout of commit 18281b5
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +0.263
+     - 0
+     - +0.095
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS
+     - 932,533
+     - 2026-12-23-area-recovery, runs/signoff.csv
+

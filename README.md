@@ -8,56 +8,76 @@ it over SPI. It is one flat die in IHP SG13G2 with 77 pads, ten SRAMs and a 100 
 
 ![Routed layout](doc/figures/layout.png)
 
-Final layout of the closing whole sign-off run of commit 68ae312 (`make picture`;
-`runs/2026-12-23-closing-signoff.rst`), with the supply grid and signal wires hidden: the four bank
+Final layout of release 1.1, from the record run of commit 18281b5 (`make picture`;
+`runs/2026-12-23-area-recovery.rst`), with the supply grid and signal wires hidden: the four bank
 pairs facing their channels, the central channel, the north strip with the facet and return SRAMs,
 the clock nets over the cells, and the empty northeast keep-out.
 
-**The design is signed off.** `make signoff` ran from a clean checkout of commit 68ae312 to the
-filled, sealed GDS, the own checks, the hand-off views and the whole sign-off run, and gave SIGNOFF
-PASS with 29 checks passed and nothing pending (`runs/2026-12-23-closing-signoff.rst`). The release
-run with the release bars (`signoff run --release`) repeats the whole run and has not been run.
+**Release 1.1 is signed off.** `make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of commit
+18281b5 to the filled, sealed GDS, the own checks, the hand-off views and the whole sign-off run, and gave
+SIGNOFF PASS with 29 checks passed and nothing pending (`runs/2026-12-23-area-recovery.rst`). The command
+takes `--record` and `--release` only in separate runs, so the release bars run from a clean checkout of
+the commit that adds this record; `doc/release-1.1.rst` gives that run's verdict.
 
-Release 1.0 is commit be6290f; `doc/release-1.0.rst` lists what it contains.
+Release 1.1 recovers area on the frozen RTL: 932,533 um2 of standard cells against release 1.0's
+987,732 (5.6% less), 7,601 setup, design and hold repair cells against 12,517, and 326 tie cells on
+SRAM pins against 2,526 (`doc/release-1.1.rst`). Release 1.0 is commit be6290f
+(`doc/release-1.0.rst`).
 
 **RTL freeze.** The RTL is frozen as of commit 66005f8; later changes touched the testbench, the
-constraints and the layout flow only. Synthesis gives 47,344 cells by sign-off's count (47,287 in
-the synthesis statistics) and 744,857 um2 of standard cells as the floorplan counts them, 859,033 um2 with scan. The floorplan settings hold the
-core (1,994.88 x 1,995.84 um) and the die (2,721.6 um square) as numbers derived from these figures
-(the plan, section Floorplan). The facet correction with its caches, the peak pickers, the link FIFO
-and the histogram banks hold about 70% of the cells (the plan, section Size). After freeze an RTL
+constraints, the synthesis script and the layout flow only. Synthesis at high effort gives 45,811 cells by
+sign-off's count (45,754 in the synthesis statistics) and 734,700 um2 of standard cells as the floorplan
+counts them, 848,876 um2 with scan. The floorplan settings hold the core (1,994.88 x 1,995.84 um) and the
+die (2,721.6 um square) as numbers derived from release 1.0's synthesis (the plan, section Floorplan), so
+that the outline does not move with the netlist. The facet correction with its caches, the peak pickers, the
+link FIFO and the histogram banks hold about 70% of the cells (the plan, section Size). After freeze an RTL
 change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures are from the closing whole sign-off run of commit 68ae312 from a clean checkout
-(`runs/2026-12-23-closing-signoff.rst`, figures in `runs/signoff.csv`). "Bench" is the sign-off bench
-check of the twelve testbench runs.
+Figures are from the record run of commit 18281b5 from a clean checkout
+(`runs/2026-12-23-area-recovery.rst`, figures in `runs/signoff.csv`). "Bench" is the sign-off bench check of the twelve testbench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.091 ns routed and extracted (a scan-in branch); +2.25 ns on the worst functional recovery path | sign-off slack |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.090 ns worst over every mode and corner | sign-off slack |
-| Scan shift and capture | 40 ns | +17.28 ns setup, +0.090 ns hold in `shift` | sign-off slack |
+| Core clock, slow corner, OCV, setup | 10 ns, slack >= 0 | +0.263 ns routed and extracted, on the worst functional path (`ret_ready` to `u_ret_tx.ready_q`); the scan-in branches keep only a 40 ns bound in `func` | sign-off slack |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.095 ns worst over every mode and corner | sign-off slack |
+| Scan shift and capture | 40 ns | +13.13 ns setup, +0.095 ns hold in `shift` | sign-off slack |
 | Port budgets | as the limits | passed in every mode | sign-off sdc |
 | Shot retired | <= 300 cycles | 271 cycles | bench `shot_cycles` |
 | Closed buffer drained | <= 2,400 cycles | 2,048 cycles | bench `drain_cycles` |
 | Events lost at link peak | 0 | 0 | bench `peak_lost_events` |
-| Cells | 47,344 planned (ceiling 60,000) | 47,344 after synthesis | sign-off size |
+| Cells | ceiling 60,000 | 45,811 after synthesis | sign-off size |
 | Die area | <= 7,407,200 um2 | 7,407,107 um2 | sign-off goals |
-| Utilization | 53% | 52.9% | floorplan check |
-| Static IR drop at the workload | <= 1.6% per rail | 1.35% VDD, 1.02% VSS at 121 mW | sign-off ir |
-| Clock skew, insertion (slow) | check limits | clk 0.139 ns, 1.981 ns; link_clk 0.099 ns, 1.667 ns | clock check |
-| Decap | >= 75% of empty row area | 80.1% | decap check |
-| Spare groups | 2% of instances, 150 um reach | 2.36%, every cell within 123 um | spare check |
+| Utilization | 53% | 52.3% | floorplan check |
+| Static IR drop at the workload | <= 1.6% per rail | 1.34% VDD, 1.02% VSS at 120.7 mW | sign-off ir |
+| Clock skew, insertion (slow) | check limits | clk 0.144 ns, 1.911 ns; link_clk 0.110 ns, 1.949 ns | clock check |
+| Decap | >= 75% of empty row area | 85.3% | decap check |
+| Spare groups | 2% of instances, 150 um reach | 2.33%, every cell within 123 um | spare check |
 | LVS | clean | passed | sign-off lvs |
-| Antenna | clean | passed | sign-off antenna |
-| DRC and density | clean | passed, no marker | sign-off drc |
+| Antenna | clean | passed, 0 nets | sign-off antenna |
+| DRC and density | clean | passed: 863 rules and density, no marker | sign-off drc |
 | Signal layers, routing rules | Metal1 to Metal5, clean | passed | sign-off routing |
 | Scan | 8 equal chains | 8 chains of 983 to 984 flops, all shift on the final netlist | scan shift simulation |
 | BIST fault classes | all caught | 8 classes in 3 SRAM kinds caught, on the RTL and the final netlist | BIST fault simulation |
 | RTL coverage | 90% lines and branches | passed | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 93.3% (one more equivalent) and 100% | sign-off mutants |
+
+### Release 1.1 targets
+
+The project's own goals for release 1.1, against release 1.0 rebuilt from commit be6290f with the same
+scripts. The cell area and functional setup goals are also in the sign-off configuration; the cell counts are
+held by `make check-cells`.
+
+| figure | 1.0 | 1.1 target | 1.1 | met |
+|---|---|---|---|---|
+| cells added by setup, design and hold repair | 12,517 (12,329 without 188 remapped gates) | at most 6,000 | 7,601 | no: the fanout limit of 8 and the slew limits need about 2,600 buffers on the wide nets at the least, and the BIST and data nets cross the die to the SRAMs; 7,601 is the fewest of 17 layouts (run record, section Attempts) |
+| tie cells on SRAM pins | 2,526 | at most 1,263 | 326 | yes |
+| antenna diodes on tie-driven nets | 1,263 | 0 | 0 | yes |
+| sign-off `cell_area_um2` | 987,732 | at most 938,000 | 932,533 | yes |
+| power at the workload | 121.02 mW | at most 121.0 mW | 120.74 mW | yes |
+| worst setup, functional paths, slow corner | +0.185 ns (not reported in 1.0) | not below +0.185 ns | +0.263 ns | yes |
+| setup and hold, every mode and corner | +0.091 / +0.090 ns | not negative | +0.263 / +0.095 ns | yes |
 
 ## Layout
 
@@ -66,7 +86,10 @@ check of the twelve testbench runs.
 | Die | 2,721.6 um square, 7,407,107 um2 (the specification's ceiling 7,407,200 um2) |
 | Core | 1,994.88 x 1,995.84 um, frozen in the floorplan settings |
 | Pair channel, central channel | 143.6 um, 417.9 um |
-| Standard-cell area after synthesis | 744,857 um2 (plus 114,177 um2 of scan) |
+| Standard-cell area after synthesis | 734,700 um2 (plus 114,177 um2 of scan) |
+| Standard-cell area of the final layout | 932,533 um2, antenna diodes included |
+| Placement | wire-length placement, ties and buffer trees, then incremental timing-driven placement at a density of 0.80 (the plan, section Ties and wide nets) |
+| SRAM clocks | 0.4 ns ahead of the registers (the plan, section Clock trees) |
 | Bank queue depth | 4, the floor of its range (53,323 cells at 8 in the first synthesis) |
 | Clock trees | listed buffer and inverter drives, trunks over 400 um at double spacing (the plan, section Clock trees) |
 | Ports | one pin each, on the bond pad's Metal5 square |
@@ -105,6 +128,9 @@ timer's default activity and one feed point a core supply pad; sign-off's IR fig
 | `make signoff` | the layout to the filled GDS, the project's own checks on it, the hand-off views, and the whole sign-off run |
 | `make handoff` | the hand-off views from the final database, with their read-back |
 | `make report-ports` | the worst setup and hold path at each port, every mode at both corners |
+| `make check-cells` | the final layout's cells by origin, held to bounds a little above release 1.1's figures |
+| `make report-repair` | the repair and hold cells by the net they serve (`build/hummock/repair_cells.csv`) |
+| `make report-sram` | the worst setup and hold into and out of the SRAMs, and their clock lead |
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are
@@ -120,24 +146,22 @@ inputs changed.
 - `doc/interface.rst`: ports, formats, SPI, registers, resets and the outcome where requests meet
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/integration.rst`: board and host notes
-- `doc/release-1.0.rst`: what release 1.0 contains and its verdict
+- `doc/release-1.0.rst`, `doc/release-1.1.rst`: what each release contains and its verdict
 - `runs/`: the run table and records
 - `murphi/README.rst`: what the protocol models check and the rules they fixed
 
 ## Status
 
-Closed: the specification, the RTL (frozen), the self-checking testbench with twelve runs, the
+Closed: the specification, the RTL (frozen), the self-checking testbench with twelve runs (locked), the
 protocol models, the constraints of the three modes, the flow from synthesis through an ECO stage on
-the routed layout to a sealed, filled GDS, the hand-off views, the project's own checks, and a whole
-sign-off run from a clean checkout that passed. `signoff/pending` is empty.
+the routed layout to a sealed, filled GDS, the hand-off views, the project's own checks, and release
+1.1's record run from a clean checkout, SIGNOFF PASS. `signoff/pending` is empty.
 
 Left open, outside sign-off:
 
-- `signoff run --release` has not been run on this release.
+- Release 1.1's target of at most 6,000 setup, design and hold repair cells is missed (7,601; see the
+  release 1.1 targets above and the run record).
 - The timing models leave out the crossing bounds given with `-through` or `-to`.
-- The scan flops' Liberty gives the `SCD` arc no `SCE` condition, so `func` times the scan-in
-  branches, and the worst `func` setup path is one of them.
 - The fill covers the keep-out, which holds no cells, wires or straps.
-- The layout of the previous whole run held 60,825 cells besides decap, fill and antenna diodes,
-  above the 60,000 that the specification sets on the synthesized netlist.
+- Synthesis still reads the platform's I/O Liberty, which differs from the kit's in the pads' input load.
 - Two mutants survive that are equivalent at the pins (the plan's review table, R22).
