@@ -438,11 +438,10 @@ The tester must keep to these rules.
 Power
 -----
 
-The total and the static drop below come from the closing whole sign-off run (run record "Closing whole
-sign-off"), which gave 121.0 mW, 1.35% on VDD and 1.02% on VSS. The split by kind of cell comes from the run
-before it (run record "Whole sign-off from a clean checkout"), whose total was the same within 0.1 mW. Power is taken at the typical corner in the functional mode, over the 18.0 us window of
-the sustained workload. That workload keeps the link at two events a cycle over all columns while the
-previous pixel drains, as the Hummock-HIST specification, section Power, describes.
+The figures below come from release 1.1's record run (run record "Area recovery on the frozen RTL"). Power is
+taken at the typical corner in the functional mode, over the 18.0 us window of the sustained workload. That
+workload keeps the link at two events a cycle over all columns while the previous pixel drains, as the
+Hummock-HIST specification, section Power, describes.
 
 .. list-table::
    :header-rows: 1
@@ -450,19 +449,19 @@ previous pixel drains, as the Hummock-HIST specification, section Power, describ
    * - figure
      - value
    * - total power
-     - 121.0 mW
+     - 120.7 mW
    * - SRAMs
      - 62.8 mW
    * - registers
-     - 31.7 mW
+     - 31.6 mW
    * - clock tree
-     - 12.9 mW
+     - 12.7 mW
    * - pads
      - 8.5 mW
    * - other logic
-     - 5.2 mW
+     - 5.1 mW
    * - static drop, VDD
-     - 16.2 mV (1.35%)
+     - 16.1 mV (1.34%)
    * - static drop, VSS
      - 12.3 mV (1.02%)
 

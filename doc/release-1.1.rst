@@ -1,7 +1,7 @@
 Hummock-HIST release 1.1
 ========================
 
-Release 1.1 is the commit that adds the record of the run below (see Verdict). It recovers area on the frozen RTL of release 1.0 (commit be6290f):
+Release 1.1 is commit e9e96e2. It recovers area on the frozen RTL of release 1.0 (commit be6290f):
 the same RTL, testbench, constraints of the three modes and outline, with a layout flow that builds ties and
 wide-net buffer trees before any repair, repairs setup only where it misses, clocks the SRAMs ahead of their
 registers, synthesizes at high effort and places at a higher density. The figures come from the record run of
@@ -14,7 +14,12 @@ Verdict
 ``make signoff THREADS=10 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--record`` from a clean checkout of commit 18281b5
 gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record do not apply. Nothing is
 pending. The sign-off command takes ``--record`` and ``--release`` only in separate runs, so the release bars
-run from a clean checkout of the commit that adds the record.
+then ran from a clean checkout of commit e9e96e2, which adds the record: ``make signoff THREADS=10
+SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with the release bars, 30 checks passed (the
+record check's 20 figures within 2% of ``runs/signoff.csv`` among them), and frozen, rebuilt, levels and
+faults not applicable. It rebuilt the same layout: 932,533 um2, 7,601 repair cells, setup +0.263 ns, hold
++0.095 ns, 120.74 mW. The run took 57 minutes, 34 of them in DRC. The commits after e9e96e2 change
+documents only.
 
 Against release 1.0
 -------------------

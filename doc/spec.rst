@@ -4,7 +4,7 @@ Hummock-HIST specification
 Hummock-HIST is the receive processor of an industrial polygon-mirror lidar. It sits beside a
 32-pixel SPAD line sensor, takes its photon timestamps on a two-lane link, builds a range histogram
 of every output column for each pixel of the scan, and returns the two strongest peaks of every
-column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and 47,344 cells, clocked at
+column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and 45,811 cells, clocked at
 100 MHz. We lay it out flat as one level named ``hummock``.
 
 What is seen at the pins and in the registers is given in the Hummock-HIST interface. This note is
@@ -169,8 +169,8 @@ still drains, and the first pixel of the new facet would be lost every time.
 Size
 ----
 
-The chip is planned at 47,344 cells, the count that sign-off takes from the last synthesis of the frozen
-RTL with the bank queues at depth 4. The specification's ceiling of 60,000 cells stands. The first plan
+The chip is planned at 45,811 cells, the count that sign-off takes from release 1.1's synthesis of the
+frozen RTL at high effort with the bank queues at depth 4 (47,344 at medium effort in release 1.0). The specification's ceiling of 60,000 cells stands. The first plan
 of about 30,000 cells did not allow for the 64-entry link FIFO and the two facet caches being
 flip-flops, and the link FIFO and the facet correction alone now take 38% of the cells.
 
@@ -519,7 +519,8 @@ needs at least 70 um for its 45,000 um2 of cells, so below about 0.56 mm2 of cel
 no longer fits at 53% and the floorplan is redesigned before placement.
 
 The outline is frozen with the RTL, and the floorplan settings give it as numbers, so a later netlist
-change cannot move it. It was derived from the frozen RTL's synthesis:
+change cannot move it. It was derived from release 1.0's synthesis of the frozen RTL; release 1.1's
+high-effort synthesis has 734,700 um2 of standard cells and keeps the outline at 52.3% utilization:
 
 .. list-table::
    :header-rows: 1

@@ -10,6 +10,11 @@ SIGNOFF_ARGS=--record`` from a clean checkout of commit 18281b5. The verdict was
 rebuilt, levels, faults and record do not apply (the record check wrote its 18 figures to ``runs/signoff.csv``).
 ``signoff/pending`` is empty. The run took 62 minutes with 14 cores for sign-off, 40 of them in DRC.
 
+The release bars then ran from a clean checkout of commit e9e96e2, which adds this record and documents:
+``make signoff THREADS=10 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` gave SIGNOFF PASS with 30 checks passed,
+the record check's 20 figures within 2% of ``runs/signoff.csv`` among them, in 57 minutes. It rebuilt the
+same layout, figure for figure.
+
 Cells by origin
 ---------------
 
@@ -385,7 +390,11 @@ Each tie serves at most eight pins within one 80 um tile, SRAM pins or others, a
 places it. The route stage gives no diode to an SRAM input that a tie holds, since the tie's diffusion holds
 the net, nor to the gates that an SRAM output drives: the router's antenna check knows their gate areas and
 lacks only the SRAM driver's diffusion, so it can only report too much there, and antenna repair adds a diode
-where it finds one needed. Sign-off's antenna check: 0 nets break an antenna rule.
+where it finds one needed. Sign-off's antenna check: 0 nets break an antenna rule. The kit's antenna deck,
+run on the record run's GDS in a stricter copy that counts only a diode on the net itself as protection,
+not a driver that a higher metal joins, and so sees the nets into and out of the SRAMs that the kit's own
+deck mostly passes, gave no marker in any of its 31 rule categories (42 minutes, by hand, outside ``make
+signoff``).
 
 SRAM hold and clock arrival
 ---------------------------

@@ -107,4 +107,12 @@ produce the figure.
      - none; SIGNOFF PASS
      - 932,533
      - 2026-12-23-area-recovery, runs/signoff.csv
-
+   * - release 1.1 release run from a clean checkout of commit e9e96e2
+     - routed, filled, sealed GDS; hand-off views; all checks with the release bars
+     - +0.263
+     - 0
+     - +0.095
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release
+     - 932,533
+     - 2026-12-23-area-recovery, doc/release-1.1.rst

@@ -16,12 +16,14 @@ the clock nets over the cells, and the empty northeast keep-out.
 **Release 1.1 is signed off.** `make signoff SIGNOFF_ARGS=--record` ran from a clean checkout of commit
 18281b5 to the filled, sealed GDS, the own checks, the hand-off views and the whole sign-off run, and gave
 SIGNOFF PASS with 29 checks passed and nothing pending (`runs/2026-12-23-area-recovery.rst`). The command
-takes `--record` and `--release` only in separate runs, so the release bars run from a clean checkout of
-the commit that adds this record; `doc/release-1.1.rst` gives that run's verdict.
+takes `--record` and `--release` only in separate runs, so the release bars then ran from a clean checkout
+of commit e9e96e2, which adds that record: `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with 30
+checks passed, the record check within 2% of `runs/signoff.csv` included, and the same figures. Release 1.1
+is commit e9e96e2 (`doc/release-1.1.rst`).
 
 Release 1.1 recovers area on the frozen RTL: 932,533 um2 of standard cells against release 1.0's
 987,732 (5.6% less), 7,601 setup, design and hold repair cells against 12,517, and 326 tie cells on
-SRAM pins against 2,526 (`doc/release-1.1.rst`). Release 1.0 is commit be6290f
+SRAM pins against 2,526. Release 1.0 is commit be6290f
 (`doc/release-1.0.rst`).
 
 **RTL freeze.** The RTL is frozen as of commit 66005f8; later changes touched the testbench, the
@@ -36,7 +38,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 ## Targets and results
 
 Figures are from the record run of commit 18281b5 from a clean checkout
-(`runs/2026-12-23-area-recovery.rst`, figures in `runs/signoff.csv`). "Bench" is the sign-off bench check of the twelve testbench runs.
+(`runs/2026-12-23-area-recovery.rst`, figures in `runs/signoff.csv`); the release run of commit e9e96e2
+repeated them. "Bench" is the sign-off bench check of the twelve testbench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -78,6 +81,23 @@ held by `make check-cells`.
 | power at the workload | 121.02 mW | at most 121.0 mW | 120.74 mW | yes |
 | worst setup, functional paths, slow corner | +0.185 ns (not reported in 1.0) | not below +0.185 ns | +0.263 ns | yes |
 | setup and hold, every mode and corner | +0.091 / +0.090 ns | not negative | +0.263 / +0.095 ns | yes |
+
+### Cells by origin
+
+`make check-cells` counts the final layout's cells by origin (`scripts/count_cells.py`); release 1.0 is its
+rebuild from commit be6290f. Areas leave out the SRAMs and pads.
+
+| origin | 1.0 cells | 1.0 um2 | 1.1 cells | 1.1 um2 |
+|---|---|---|---|---|
+| synthesis | 42,743 | 821,050 | 43,300 | 827,519 |
+| clock tree | 1,415 | 23,246 | 1,421 | 23,137 |
+| setup and design repair | 10,858 | 77,439 | 7,184 | 49,528 |
+| hold repair | 1,659 | 15,386 | 417 | 4,824 |
+| tie cells | 2,528 | 18,347 | 1,041 | 7,555 |
+| lockup latches and their ties | 18 | 327 | 6 | 174 |
+| spare groups, ties included | 1,920 | 14,225 | 1,600 | 11,902 |
+| antenna diodes | 3,254 | 17,712 | 1,450 | 7,893 |
+| standard-cell area (sign-off's `cell_area_um2`) | | 987,732 | | 932,533 |
 
 ## Layout
 
@@ -123,7 +143,7 @@ timer's default activity and one feed point a core supply pad; sign-off's IR fig
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL, early sign-off, the floorplan and constraint self-tests, and the scan, reset and BIST simulations |
+| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL, early sign-off, the floorplan, constraint and cell count self-tests, and the scan, reset and BIST simulations |
 | `make model` | the two Murphi models of buffer ownership and the bank pipeline (needs Debian's `rumur`) |
 | `make signoff` | the layout to the filled GDS, the project's own checks on it, the hand-off views, and the whole sign-off run |
 | `make handoff` | the hand-off views from the final database, with their read-back |
@@ -155,7 +175,8 @@ inputs changed.
 Closed: the specification, the RTL (frozen), the self-checking testbench with twelve runs (locked), the
 protocol models, the constraints of the three modes, the flow from synthesis through an ECO stage on
 the routed layout to a sealed, filled GDS, the hand-off views, the project's own checks, and release
-1.1's record run from a clean checkout, SIGNOFF PASS. `signoff/pending` is empty.
+1.1's record run of commit 18281b5 and release run of commit e9e96e2, each from a clean checkout and each
+SIGNOFF PASS. `signoff/pending` is empty.
 
 Left open, outside sign-off:
 
