@@ -90,8 +90,8 @@ equals it on both layouts.
      - 932,533
 
 In 1.0, ``repair`` holds 10,035 ``rebuffer``, 471 ``fanout``, 142 ``load_slew``, 22 ``max_cap`` and 188
-``remap`` cells. The 12,329 "cells added by setup, design and hold repair" of the task leave the 188
-remapped gates out; this count keeps them in, as cells that repair wrote.
+``remap`` cells. Counted without those 188 remapped gates, the setup, design and hold repair cells of 1.0 are 12,329; this
+count keeps them in, as cells that repair wrote.
 
 Where the repair cells were (1.0)
 ---------------------------------
