@@ -107,7 +107,8 @@ module hummock_core
     .rd_beat      (fifo_beat),
     .rd_valid     (fifo_valid),
     .rd_ready     (fifo_ready),
-    .test_mode    (test_mode)
+    .test_mode    (test_mode),
+    .scan_en      (scan_en)
   );
 
   // FACET CORRECTION

@@ -14,7 +14,8 @@ module link_fifo
   output link_beat_t rd_beat,
   output logic       rd_valid,
   input  logic       rd_ready,
-  input  logic       test_mode
+  input  logic       test_mode,
+  input  logic       scan_en
 );
 
   // RESET UNIT
@@ -120,9 +121,20 @@ module link_fifo
     end
   end
 
-  always_ff @(posedge link_clk) begin
-    if (write) begin
-      entries[wr_bin[5:0]] <= wr_beat;
+  // Each entry has a clock gate of its own, opened by a write to that entry, so that an entry takes a clock edge
+  // only in the cycle that writes it. scan_en opens every gate for scan shift.
+  logic [63:0] entry_clk;
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_entry
+    cell_clock_gate u_gate (
+      .clk       (link_clk),
+      .enable    (write && wr_bin[5:0] == entry),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entries[entry] <= wr_beat;
     end
   end
 
