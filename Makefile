@@ -14,7 +14,7 @@ include Makefile.handoff
 
 # CI
 test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest check-cells-selftest checks
+      check-constraints-selftest check-cells-selftest check-gated-selftest checks
 
 # FUNCTION
 function:
@@ -30,7 +30,8 @@ model:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the sign-off run's cores
 # apart from the flow's THREADS; the layout comes out the same at any thread count.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: finish checks check-clocks check-decap check-spares check-cells check-layout-selftest report-ports report-repair report-sram
+signoff: finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest report-ports \
+         report-repair report-sram
 	$(MAKE) handoff
 	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
