@@ -31,6 +31,8 @@ SCAN_OUT_PIN = "A1"                 # scan input of the multiplexer in cell_scan
 PASS_THROUGH_MASTER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 # Repair may carry a scan path through a pair of inverters; a chain that reaches a scan input inverted is broken.
 INVERTER_MASTER = re.compile(r"sg13g2_inv_\d+$")
+CLOCK_GATE_MASTER = re.compile(r"sg13g2_s?lgcp_\d+$")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 
 
 class Report:
@@ -558,6 +560,60 @@ def check_scan(report, design):
         report.fail("scan/chains", "; ".join(problems[:4]) or "chains missing")
 
 
+def check_test_enable(report, design):
+    """Every clock gate's SCE pin must come from the scan_en pad through buffers and an even count of inverters,
+    or scan shift stops behind a closed gate."""
+    if "NETS" not in design.sections:
+        report.fail("scan/test_enable", "no NETS section")
+        return
+    pin_net = {}
+    drivers = {}
+    for net, connections in design.nets.items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+            if pin in OUTPUT_PINS and component in design.components:
+                drivers.setdefault(net, []).append(component)
+    port_net = {port: net for net, connections in design.nets.items()
+                for component, port in connections if component == "PIN"}
+    scan_en = pad_net(design, pin_net, port_net, "scan_en", "p2c")
+    if scan_en is None:
+        report.fail("scan/test_enable", "no scan_en pad")
+        return
+    gates = sorted(name for name, value in design.components.items() if CLOCK_GATE_MASTER.match(value[0]))
+    problems = []
+    for gate in gates:
+        if design.components[gate][0].startswith("sg13g2_lgcp"):
+            problems.append(f"{gate} has no test enable")
+            continue
+        net = pin_net.get((gate, "SCE"))
+        inverted = False
+        visited = set()
+        while net is not None and net != scan_en and net not in visited:
+            visited.add(net)
+            sources = drivers.get(net, [])
+            if len(sources) != 1:
+                break
+            master = design.components[sources[0]][0]
+            if PASS_THROUGH_MASTER.match(master):
+                net = pin_net.get((sources[0], "A"))
+            elif INVERTER_MASTER.match(master):
+                net = pin_net.get((sources[0], "A"))
+                inverted = not inverted
+            else:
+                break
+        if net is None:
+            problems.append(f"{gate} SCE is open")
+        elif net != scan_en:
+            sources = drivers.get(net, [])
+            origin = ", ".join(f"{name} ({design.components[name][0]})" for name in sources) or "no driver"
+            problems.append(f"{gate} SCE comes from net {net}, driven by {origin}")
+        elif inverted:
+            problems.append(f"{gate} SCE is scan_en inverted")
+    report.check("scan/test_enable", not problems,
+                 f"{len(gates) - len(problems)} of {len(gates)} clock gates enabled from scan_en"
+                 + (f"; {problems[:4]}" if problems else ""))
+
+
 def pad_component(design, port_net, port):
     net = port_net.get(port)
     if net is None:
@@ -637,28 +693,40 @@ def run(def_path, settings_path, limits_path, netlist_path, verbose=True):
     check_macros(report, design, SIZES)
     check_layers(report, design, settings, limits)
     check_scan(report, design)
+    check_test_enable(report, design)
     return report
 
 
 def selftest(folder, limits_path):
-    """Each case holds a DEF excerpt, optionally netlist.v and settings.tcl, and expect.txt with the check keys
-    that must fail."""
+    """Each case holds a DEF excerpt, optionally netlist.v and settings.tcl, expect.txt with the check keys
+    that must fail, and optionally pass.txt with keys that must pass."""
     passed = failed = 0
     cases = sorted(path for path in glob.glob(os.path.join(folder, "*")) if os.path.isdir(path))
     for case in cases:
         expected = open(os.path.join(case, "expect.txt")).read().split()
+        must_pass = []
+        if os.path.exists(os.path.join(case, "pass.txt")):
+            must_pass = open(os.path.join(case, "pass.txt")).read().split()
         settings = os.path.join(case, "settings.tcl")
         if not os.path.exists(settings):
             settings = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.tcl")
         report = run(os.path.join(case, "layout.def"), settings, limits_path, os.path.join(case, "netlist.v"), False)
         failed_keys = {key: detail for key, detail in report.failed}
+        passed_keys = {key: detail for key, detail in report.passed}
         missing = [key for key in expected if key not in failed_keys]
+        refused = [key for key in must_pass if key not in passed_keys]
         if missing:
             failed += 1
             print(f"CASE FAIL {os.path.basename(case)}: the check let {missing} pass")
+        elif refused:
+            failed += 1
+            print(f"CASE FAIL {os.path.basename(case)}: the check failed {refused}: "
+                  + "; ".join(failed_keys.get(key, "no result") for key in refused))
         else:
             passed += 1
-            print(f"CASE PASS {os.path.basename(case)}: " + "; ".join(f"{key} failed ({failed_keys[key]})" for key in expected))
+            print(f"CASE PASS {os.path.basename(case)}: "
+                  + "; ".join([f"{key} failed ({failed_keys[key]})" for key in expected]
+                              + [f"{key} passed ({passed_keys[key]})" for key in must_pass]))
     if not cases:
         failed += 1
         print(f"CASE FAIL: no cases in {folder}")
