@@ -143,12 +143,13 @@ timer's default activity and one feed point a core supply pad; sign-off's IR fig
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL, early sign-off, the floorplan, constraint and cell count self-tests, and the scan, reset and BIST simulations |
+| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL, early sign-off, the floorplan, constraint, scan-head, cell count and gated-register self-tests, and the scan, reset and BIST simulations |
 | `make model` | the two Murphi models of buffer ownership and the bank pipeline (needs Debian's `rumur`) |
 | `make signoff` | the layout to the filled GDS, the project's own checks on it, the hand-off views, and the whole sign-off run |
 | `make handoff` | the hand-off views from the final database, with their read-back |
 | `make report-ports` | the worst setup and hold path at each port, every mode at both corners |
 | `make check-cells` | the final layout's cells by origin, held to bounds a little above release 1.1's figures |
+| `make check-gated` | the share of the final netlist's registers clocked through a clock gate, by unit, held to at least 0.60 |
 | `make report-repair` | the repair and hold cells by the net they serve (`build/hummock/repair_cells.csv`) |
 | `make report-sram` | the worst setup and hold into and out of the SRAMs, and their clock lead |
 
