@@ -3,10 +3,7 @@
 
 Every flip-flop's clock pin is traced back through buffers, inverters, the data inputs of clock multiplexers and
 input pads, until it reaches the GCLK pin of a clock gate or an input port. A clock that ends anywhere else, or
-nowhere, stops the count.
-
-  count_gated.py --netlist final.v [--min-share 0.60]
-  count_gated.py --selftest tests/cases/gated
+nowhere, fails the count, and so does a clock gate whose own clock cannot be traced.
 """
 import argparse
 import os
@@ -140,6 +137,8 @@ def pass_through_inputs(master):
 
 def trace_clock(net, inputs, instances, assigns, drivers):
     """The gates and ports that a clock net comes from. A clock that ends at no gate and no port raises."""
+    if net is None:
+        raise NetlistError("clock pin open")
     found = set()
     pending = [net]
     seen = set()
@@ -193,12 +192,8 @@ def count(path):
     for name, pins in sorted(registers.items()):
         unit = units.setdefault(unit_of(name), {"registers": 0, "gated": 0, "gates": set()})
         unit["registers"] += 1
-        clock = pins.get("CLK")
-        if clock is None:
-            problems.append(f"{name}: clock pin open")
-            continue
         try:
-            sources = trace_clock(clock, inputs, instances, assigns, drivers)
+            sources = trace_clock(pins.get("CLK"), inputs, instances, assigns, drivers)
         except NetlistError as error:
             problems.append(f"{name}: {error}")
             continue
@@ -208,6 +203,11 @@ def count(path):
             gated[name] = source_gates[0]
             unit["gated"] += 1
             unit["gates"].update(source_gates)
+    for gate in sorted(gates):
+        try:
+            trace_clock(instances[gate][1].get("CLK"), inputs, instances, assigns, drivers)
+        except NetlistError as error:
+            problems.append(f"{gate}: {error}")
     served = {gate: 0 for gate in gates}
     for gate in gated.values():
         served[gate] += 1
