@@ -30,21 +30,44 @@ EQCHECK_WALL ?= 1800
 # take the pads as plain wires, and the macros stay boxes compared at their pins.
 EQCHECK_LIBS = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS))
 
-equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
-	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
+# One proof: $(1) the job's name, $(2) the netlist, $(3) the RTL files of the reference. The stages of the
+# synthesis guide every proof, also those against release 1.1's RTL.
+define prove
+	rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in
 	printf '%s\n' 'module sg13g2_IOPadIn (input pad, output p2c); assign p2c = pad; endmodule' \
-	  'module sg13g2_IOPadOut16mA (input c2p, output pad); assign pad = c2p; endmodule' > $(EQCHECK_DIR)/in/pads.v
-	printf '%s\n' $(foreach pad,Vdd Vss IOVdd IOVss,'module sg13g2_IOPad$(pad) (); endmodule') > $(EQCHECK_DIR)/supply_pads.v
+	  'module sg13g2_IOPadOut16mA (input c2p, output pad); assign pad = c2p; endmodule' > $(EQCHECK_DIR)/$(1)/in/pads.v
+	printf '%s\n' $(foreach pad,Vdd Vss IOVdd IOVss,'module sg13g2_IOPad$(pad) (); endmodule') > $(EQCHECK_DIR)/$(1)/supply_pads.v
 	$(SYNTHESIS) ref --top $(TOP) $(addprefix --lib ,$(EQCHECK_LIBS)) --all-boxes \
-	  --findings $(EQCHECK_DIR)/in/findings.txt -o $(EQCHECK_DIR)/in/reference.v \
-	  $(EQCHECK_DIR)/in/pads.v $(EQCHECK_DIR)/supply_pads.v $(RTL_FILES) \
-	  > $(LOG_DIR)/eqcheck_ref.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_ref.log; exit 1; }
-	cp -r $(BUILD_DIR)/synth_stages $(EQCHECK_DIR)/in/stages
-	cp $(BUILD_DIR)/place.v $(EQCHECK_DIR)/in/place.v
+	  --findings $(EQCHECK_DIR)/$(1)/in/findings.txt -o $(EQCHECK_DIR)/$(1)/in/reference.v \
+	  $(EQCHECK_DIR)/$(1)/in/pads.v $(EQCHECK_DIR)/$(1)/supply_pads.v $(3) \
+	  > $(LOG_DIR)/eqcheck_$(1)_ref.log 2>&1 || { tail -20 $(LOG_DIR)/eqcheck_$(1)_ref.log; exit 1; }
+	cp -r $(BUILD_DIR)/synth_stages $(EQCHECK_DIR)/$(1)/in/stages
+	cp $(2) $(EQCHECK_DIR)/$(1)/in/netlist.v
 	sed -e 's|@LIBS@|$(foreach lib,$(EQCHECK_LIBS),"$(lib)",)|; s|,]|]|' \
-	  -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
-	  tail -5 eqcheck.log; exit $$status
+	  -e 's|@TOP@|$(TOP)|g; s|@THREADS@|$(THREADS)|; s|@WALL@|$(EQCHECK_WALL)|' tools/eqcheck.yaml.in \
+	  > $(EQCHECK_DIR)/$(1)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)/$(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  echo "$(1): $$(grep -h 'Verdict' eqcheck.log | tail -1 | sed 's/.*Verdict: //' | cut -c1-60)"; \
+	  test $$status -eq 0 || { tail -5 eqcheck.log; exit $$status; }
+endef
+
+# The placed, stitched netlist against the RTL.
+equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
+	$(call prove,place,$(BUILD_DIR)/place.v,$(RTL_FILES))
+
+# The clock-gated netlists against release 1.1's RTL, which had no register clock gates: the synthesized one and
+# the placed, stitched one. That RTL is taken from its commit, which a shallow clone lacks until it is fetched.
+FROZEN_RTL_COMMIT = e9e96e2
+FROZEN_DIR = $(BUILD_DIR)/frozen_rtl
+equivalence-frozen: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
+	git rev-parse -q --verify $(FROZEN_RTL_COMMIT)^{commit} > /dev/null || git fetch -q --unshallow \
+	  || { echo "commit $(FROZEN_RTL_COMMIT) of the frozen RTL is not in this clone"; exit 1; }
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)
+	git archive $(FROZEN_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)
+	python3 -c 'import json; print(" ".join("$(FROZEN_DIR)/" + f for f in json.load(open("$(FROZEN_DIR)/design.json"))["files"]))' \
+	  > $(FROZEN_DIR)/files.txt
+	$(call prove,frozen_synth,$(BUILD_DIR)/synth.v,$$(cat $(FROZEN_DIR)/files.txt))
+	$(call prove,frozen_place,$(BUILD_DIR)/place.v,$$(cat $(FROZEN_DIR)/files.txt))
 
 # SIMULATION
 SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -62,7 +85,7 @@ sim:
 	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) -nospecify \
 	  --top $(BENCH_TOP) --threads $(THREADS) $(BENCH_PLUSARGS)
 
-.PHONY: equivalence sim tools-check
+.PHONY: equivalence equivalence-frozen sim tools-check
 
 # TOOL CHECK
 # Every tool is part of the machine image; a missing one fails the run.
