@@ -13,7 +13,7 @@ include Makefile.handoff
 .PHONY: test function model signoff
 
 # CI
-test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
+test: tools-check function place report-place equivalence equivalence-frozen early check-floorplan check-floorplan-selftest \
       check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks
 
 # FUNCTION
