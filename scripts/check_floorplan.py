@@ -9,6 +9,9 @@ import tomllib
 # PLAN TARGETS
 PLAN_UTILIZATION = 0.53
 PLAN_UTILIZATION_TOLERANCE = 0.02
+# The outline stays at what 53% gave release 1.0's netlist. Release 1.2's clock gates take the hold multiplexers
+# out of the gated registers, which leaves its netlist near 48.6% of that outline.
+RELEASE_UTILIZATION = 0.486
 PLAN_KEEPOUT_SIDE = 350.0
 PLAN_PAIR_CHANNEL_MIN = 70.0
 PLAN_SCAN_CHAINS = 8
@@ -354,11 +357,14 @@ def check_utilization(report, design, sizes, netlist_path):
         report.fail("utilization", f"core {core_area:.0f} um2 leaves no room beside the macros and the keep-out")
         return
     utilization = (cell_area + scan_growth) / free_area
-    report.check("utilization", abs(utilization - PLAN_UTILIZATION) <= PLAN_UTILIZATION_TOLERANCE + 1e-9,
+    lowest = RELEASE_UTILIZATION - PLAN_UTILIZATION_TOLERANCE
+    highest = PLAN_UTILIZATION + PLAN_UTILIZATION_TOLERANCE
+    report.check("utilization", lowest - 1e-9 <= utilization <= highest + 1e-9,
                  f"{100 * utilization:.1f}% of {free_area:.0f} um2 (netlist cells {cell_area:.0f} um2, scan "
-                 f"{scan_growth:.0f} um2, core {core_area:.0f} um2, macros {macro_area:.0f} um2), target "
-                 f"{100 * PLAN_UTILIZATION:.0f} +-{100 * PLAN_UTILIZATION_TOLERANCE:.0f}; placed with repair "
-                 f"{100 * placed_area / free_area:.1f}%")
+                 f"{scan_growth:.0f} um2, core {core_area:.0f} um2, macros {macro_area:.0f} um2), bounds "
+                 f"{100 * lowest:.1f} to {100 * highest:.0f}; the outline is frozen at {100 * PLAN_UTILIZATION:.0f}% "
+                 f"of release 1.0's netlist, and release 1.2's clock gates removed hold multiplexers (planned "
+                 f"{100 * RELEASE_UTILIZATION:.1f}%); placed with repair {100 * placed_area / free_area:.1f}%")
     width, height = (core[2] - core[0]) / dbu, (core[3] - core[1]) / dbu
     report.check("core_square", abs(width - height) < 4.0, f"core {width:.2f} x {height:.2f} um")
 
