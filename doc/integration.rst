@@ -469,3 +469,64 @@ The specification's limit on static drop is 1.6% per rail at this workload. The 
 ideal supplies at the six VDD and six VSS pads and leaves out the pads' own current. IOVDD and IOVSS were
 not analysed. Activity comes from a simulation without cell delays, so glitch power is not included.
 Leakage is 0.05 mW of the total.
+
+Hand-off views
+--------------
+
+``make handoff`` (and ``make signoff`` through it) writes the views of the finished die into
+``build/hummock/handoff/``, reads each of them back, and runs the scan, reset and memory test
+simulations on the final netlist. None of its outputs is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in ``handoff/``
+     - written by
+     - read back by
+   * - GDS with seal ring and fill
+     - ``gds/hummock.gds``
+     - a copy of the final GDS
+     - KLayout: one top cell, outline equal to the die, every pad label on its own bond pad (signal ports on Metal5, supply pads on TopMetal2)
+   * - LEF abstract
+     - ``lef/hummock.lef``
+     - ``write_abstract_lef``, after the supply pins are moved onto their bond pads
+     - a strict parser and KLayout: macro name, size, 57 signal pins and 20 supply pads at the DEF's places
+   * - Timing models, slow, typ, fast
+     - ``lib/hummock_<corner>.lib``
+     - ``write_timing_model``, one session a corner, from constraints without the board's driving cell
+     - OpenSTA: exactly the netlist's ports and directions, and the ``clk`` to ``ret_clk`` delay falling from slow to fast
+   * - Netlist without physical cells
+     - ``netlist/hummock.v``
+     - the final netlist
+     - the simulations below
+   * - Netlist with physical cells
+     - ``netlist/hummock_physical.v``
+     - ``write_verilog`` with every instance
+     - counted against the DEF, not read back
+   * - Parasitics
+     - ``spef/hummock_<corner>.spef``
+     - the flow's extraction and corner scaling
+     - the timing sessions
+   * - Constraints of each mode
+     - ``sdc/hummock_<mode>.sdc``
+     - ``write_sdc`` after reading ``constraints/<mode>.sdc``
+     - OpenSTA on the final netlist, with no warning and no unmatched object
+   * - Timing reports
+     - ``timing/hummock_<mode>_<corner>.rpt``
+     - ``report_checks`` on the hand-off parasitics
+     - not read back
+   * - Static IR drop
+     - ``ir/ir.rpt``
+     - ``analyze_power_grid`` on VDD and VSS at the typical corner
+     - not read back
+   * - Simulations
+     - ``simulation/``
+     - ``scan-shift``, ``xprop`` and ``bist-faults-netlist`` on the final netlist
+     - their own pass counts
+
+Each read-back stops on a missing file, an unparsed statement or any timer warning, and has
+self-test cases in ``tests/cases/handoff/`` that must fail (``handoff-selftest``). The timing models
+leave out path exceptions given with ``-through`` or ``-to``, so the crossing bounds of ``func`` are not in
+them. The SPEF leaves out the 57 port nets, as the flow's extraction does. The IR report takes the
+timer's default activity and one feed point a core supply pad; sign-off's IR figure is the judged one.

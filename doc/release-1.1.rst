@@ -70,6 +70,66 @@ Release 1.0 rebuilt from commit be6290f with the same scripts gives the 1.0 colu
      - 106
      - -
 
+Cells by origin
+---------------
+
+``make check-cells`` counts the final layout's cells by origin (``scripts/count_cells.py``); release 1.0 is its
+rebuild from commit be6290f. Areas leave out the SRAMs and pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - origin
+     - 1.0 cells
+     - 1.0 um2
+     - 1.1 cells
+     - 1.1 um2
+   * - synthesis
+     - 42,743
+     - 821,050
+     - 43,300
+     - 827,519
+   * - clock tree
+     - 1,415
+     - 23,246
+     - 1,421
+     - 23,137
+   * - setup and design repair
+     - 10,858
+     - 77,439
+     - 7,184
+     - 49,528
+   * - hold repair
+     - 1,659
+     - 15,386
+     - 417
+     - 4,824
+   * - tie cells
+     - 2,528
+     - 18,347
+     - 1,041
+     - 7,555
+   * - lockup latches and their ties
+     - 18
+     - 327
+     - 6
+     - 174
+   * - spare groups, ties included
+     - 1,920
+     - 14,225
+     - 1,600
+     - 11,902
+   * - antenna diodes
+     - 3,254
+     - 17,712
+     - 1,450
+     - 7,893
+   * - standard-cell area (sign-off's ``cell_area_um2``)
+     - 
+     - 987,732
+     - 
+     - 932,533
+
 What changed
 ------------
 

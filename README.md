@@ -66,78 +66,9 @@ repeated them. "Bench" is the sign-off bench check of the twelve testbench runs.
 | RTL coverage | 90% lines and branches | passed | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 93.3% (one more equivalent) and 100% | sign-off mutants |
 
-### Release 1.1 targets
 
-The project's own goals for release 1.1, against release 1.0 rebuilt from commit be6290f with the same
-scripts. The cell area and functional setup goals are also in the sign-off configuration; the cell counts are
-held by `make check-cells`.
 
-| figure | 1.0 | 1.1 target | 1.1 | met |
-|---|---|---|---|---|
-| cells added by setup, design and hold repair | 12,517 (12,329 without 188 remapped gates) | at most 6,000 | 7,601 | no: the fanout limit of 8 and the slew limits need about 2,600 buffers on the wide nets at the least, and the BIST and data nets cross the die to the SRAMs; 7,601 is the fewest of 17 layouts (run record, section Attempts) |
-| tie cells on SRAM pins | 2,526 | at most 1,263 | 326 | yes |
-| antenna diodes on tie-driven nets | 1,263 | 0 | 0 | yes |
-| sign-off `cell_area_um2` | 987,732 | at most 938,000 | 932,533 | yes |
-| power at the workload | 121.02 mW | at most 121.0 mW | 120.74 mW | yes |
-| worst setup, functional paths, slow corner | +0.185 ns (not reported in 1.0) | not below +0.185 ns | +0.263 ns | yes |
-| setup and hold, every mode and corner | +0.091 / +0.090 ns | not negative | +0.263 / +0.095 ns | yes |
 
-### Cells by origin
-
-`make check-cells` counts the final layout's cells by origin (`scripts/count_cells.py`); release 1.0 is its
-rebuild from commit be6290f. Areas leave out the SRAMs and pads.
-
-| origin | 1.0 cells | 1.0 um2 | 1.1 cells | 1.1 um2 |
-|---|---|---|---|---|
-| synthesis | 42,743 | 821,050 | 43,300 | 827,519 |
-| clock tree | 1,415 | 23,246 | 1,421 | 23,137 |
-| setup and design repair | 10,858 | 77,439 | 7,184 | 49,528 |
-| hold repair | 1,659 | 15,386 | 417 | 4,824 |
-| tie cells | 2,528 | 18,347 | 1,041 | 7,555 |
-| lockup latches and their ties | 18 | 327 | 6 | 174 |
-| spare groups, ties included | 1,920 | 14,225 | 1,600 | 11,902 |
-| antenna diodes | 3,254 | 17,712 | 1,450 | 7,893 |
-| standard-cell area (sign-off's `cell_area_um2`) | | 987,732 | | 932,533 |
-
-## Layout
-
-| item | value |
-|---|---|
-| Die | 2,721.6 um square, 7,407,107 um2 (the specification's ceiling 7,407,200 um2) |
-| Core | 1,994.88 x 1,995.84 um, frozen in the floorplan settings |
-| Pair channel, central channel | 143.6 um, 417.9 um |
-| Standard-cell area after synthesis | 734,700 um2 (plus 114,177 um2 of scan) |
-| Standard-cell area of the final layout | 932,533 um2, antenna diodes included |
-| Placement | wire-length placement, ties and buffer trees, then incremental timing-driven placement at a density of 0.80 (the plan, section Ties and wide nets) |
-| SRAM clocks | 0.4 ns ahead of the registers (the plan, section Clock trees) |
-| Bank queue depth | 4, the floor of its range (53,323 cells at 8 in the first synthesis) |
-| Clock trees | listed buffer and inverter drives, trunks over 400 um at double spacing (the plan, section Clock trees) |
-| Ports | one pin each, on the bond pad's Metal5 square |
-
-## Hand-off views
-
-`make handoff` (and `make signoff` through it) writes the views of the finished die into
-`build/hummock/handoff/`, reads each of them back, and runs the scan, reset and memory test
-simulations on the final netlist. None of its outputs is kept in the repository.
-
-| view | file in `handoff/` | written by | read back by |
-|---|---|---|---|
-| GDS with seal ring and fill | `gds/hummock.gds` | a copy of the final GDS | KLayout: one top cell, outline equal to the die, every pad label on its own bond pad (signal ports on Metal5, supply pads on TopMetal2) |
-| LEF abstract | `lef/hummock.lef` | `write_abstract_lef`, after the supply pins are moved onto their bond pads | a strict parser and KLayout: macro name, size, 57 signal pins and 20 supply pads at the DEF's places |
-| Timing models, slow, typ, fast | `lib/hummock_<corner>.lib` | `write_timing_model`, one session a corner, from constraints without the board's driving cell | OpenSTA: exactly the netlist's ports and directions, and the `clk` to `ret_clk` delay falling from slow to fast |
-| Netlist without physical cells | `netlist/hummock.v` | the final netlist | the simulations below |
-| Netlist with physical cells | `netlist/hummock_physical.v` | `write_verilog` with every instance | counted against the DEF, not read back |
-| Parasitics | `spef/hummock_<corner>.spef` | the flow's extraction and corner scaling | the timing sessions |
-| Constraints of each mode | `sdc/hummock_<mode>.sdc` | `write_sdc` after reading `constraints/<mode>.sdc` | OpenSTA on the final netlist, with no warning and no unmatched object |
-| Timing reports | `timing/hummock_<mode>_<corner>.rpt` | `report_checks` on the hand-off parasitics | not read back |
-| Static IR drop | `ir/ir.rpt` | `analyze_power_grid` on VDD and VSS at the typical corner | not read back |
-| Simulations | `simulation/` | `scan-shift`, `xprop` and `bist-faults-netlist` on the final netlist | their own pass counts |
-
-Each read-back stops on a missing file, an unparsed statement or any timer warning, and has
-self-test cases in `tests/cases/handoff/` that must fail (`handoff-selftest`). The timing models
-leave out path exceptions given with `-through` or `-to`, so the crossing bounds of `func` are not in
-them. The SPEF leaves out the 57 port nets, as the flow's extraction does. The IR report takes the
-timer's default activity and one feed point a core supply pad; sign-off's IR figure is the judged one.
 
 ## Using the repository
 
