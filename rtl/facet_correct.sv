@@ -251,7 +251,17 @@ module facet_correct
   assign cur_write = table_write && new_cur_tag == tbl_addr[7:5];
   assign next_write = table_write && new_next_tag == tbl_addr[7:5];
 
-  always_ff @(posedge clk or negedge dp_rst_n) begin
+  // Tag and present bit gate
+  logic state_clk;
+
+  cell_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (facet_event || fill || table_write),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       cur_tag <= 3'd0;
       next_tag <= 3'd1;
@@ -271,20 +281,52 @@ module facet_correct
     end
   end
 
-  always_ff @(posedge clk) begin
+  // LINE GATES
+  // Every load of a line must open its gate, the host's table write included. The host can rewrite a facet's
+  // entries while the old table is still being filled into that facet's cache, and the write must reach the line.
+  logic [31:0] write_line;
+  logic [31:0] fill_line;
+  logic [31:0] cur_clk;
+  logic [31:0] next_clk;
+
+  always_comb begin
     for (int column = 0; column < 32; column++) begin
-      if (cur_write && tbl_addr[4:0] == column[4:0]) begin
+      write_line[column] = tbl_addr[4:0] == column[4:0];
+      fill_line[column] = read2_addr[4:0] == column[4:0];
+    end
+  end
+
+  for (genvar column = 0; column < 32; column++) begin : g_line
+    cell_clock_gate u_cur_gate (
+      .clk       (clk),
+      .enable    ((cur_write && write_line[column]) || (cur_fill && fill_line[column]) || swap),
+      .scan_en   (scan_en),
+      .gated_clk (cur_clk[column])
+    );
+
+    cell_clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    ((next_write && write_line[column]) || (next_fill && fill_line[column]) || swap),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk[column])
+    );
+
+    always_ff @(posedge cur_clk[column]) begin
+      if (cur_write && write_line[column]) begin
         cur_entry[column] <= tbl_wdata;
-      end else if (cur_fill && read2_addr[4:0] == column[4:0]) begin
+      end else if (cur_fill && fill_line[column]) begin
         cur_entry[column] <= sram_rdata;
-      end else if (swap) begin
+      end else begin
         cur_entry[column] <= next_entry[column];
       end
-      if (next_write && tbl_addr[4:0] == column[4:0]) begin
+    end
+
+    always_ff @(posedge next_clk[column]) begin
+      if (next_write && write_line[column]) begin
         next_entry[column] <= tbl_wdata;
-      end else if (next_fill && read2_addr[4:0] == column[4:0]) begin
+      end else if (next_fill && fill_line[column]) begin
         next_entry[column] <= sram_rdata;
-      end else if (swap) begin
+      end else begin
         next_entry[column] <= cur_entry[column];
       end
     end
