@@ -171,14 +171,28 @@ module facet_correct
       tbl1_valid <= 1'b0;
       tbl2_valid <= 1'b0;
       tbl_ack <= 1'b0;
-      tbl_rdata <= '0;
     end else begin
       tbl1_valid <= tbl_issue;
       tbl2_valid <= tbl1_valid;
       tbl_ack <= tbl2_valid;
-      if (tbl2_valid) begin
-        tbl_rdata <= sram_rdata;
-      end
+    end
+  end
+
+  // Read data gate
+  logic rdata_clk;
+
+  cell_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (tbl2_valid),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata <= '0;
+    end else begin
+      tbl_rdata <= sram_rdata;
     end
   end
 
