@@ -83,7 +83,7 @@ repeated them. "Bench" is the sign-off bench check of the twelve testbench runs.
 | `make check-gated` | the share of the final netlist's registers clocked through a clock gate, by unit, held to at least 0.60 |
 | `make report-repair` | the repair and hold cells by the net they serve (`build/hummock/repair_cells.csv`) |
 | `make report-sram` | the worst setup and hold into and out of the SRAMs, and their clock lead |
-| `make table-rewrite` | the facet table rewritten while events flow on the link, every returned pixel scored against the reference model (`tests/table_rewrite_tb.sv`) |
+| `make table-rewrite` | the facet table rewritten while events flow on the link, every returned pixel scored against the reference model (`tests/table_rewrite_tb.sv`), and the same run on RTL whose facet caches miss the table write, which must fail (`table-rewrite-selftest`) |
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are
