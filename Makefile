@@ -10,7 +10,7 @@ include Makefile.checks
 include Makefile.layout
 include Makefile.handoff
 
-.PHONY: test function model signoff
+.PHONY: test function model signoff report-gate-duty
 
 # CI
 test: tools-check function place report-place equivalence equivalence-frozen early check-floorplan check-floorplan-selftest \
@@ -34,6 +34,12 @@ signoff: finish checks check-clocks check-decap check-spares check-cells check-g
          report-repair report-sram
 	$(MAKE) handoff
 	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) report-gate-duty
+
+# Enable duty and clock edges passed by each clock gate group, from the sign-off run's activity in the power
+# window of the workload.
+report-gate-duty:
+	$(PYTHON) scripts/gate_duty.py --netlist build/hummock/final.v --activity build/signoff/hummock/activity/activity.tcl
 
 # PICTURES
 doc/figures/placed.png: build/hummock/place.def scripts/layout_picture.tcl
