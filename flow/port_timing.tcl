@@ -27,3 +27,5 @@ foreach {direction ports} [list -from [all_inputs] -to [all_outputs]] {
     puts [format "PORT %s %s %s %s setup_ns %s hold_ns %s hold_end %s" $stage $mode $corner $port $setup $hold $hold_end]
   }
 }
+
+source $flow_dir/gating.tcl
