@@ -317,6 +317,7 @@ module hummock_core
   reg_file u_reg_file (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .read_req          (read_req),
     .read_addr         (read_addr),
     .read_ack          (read_ack),

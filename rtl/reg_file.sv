@@ -2,6 +2,7 @@
 module reg_file (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        read_req,
   input  logic [6:0]  read_addr,
@@ -75,18 +76,41 @@ module reg_file (
   localparam logic [6:0] ADDR_PERF_SHOT    = 7'h2B;
   localparam logic [6:0] ADDR_PERF_DRAIN   = 7'h2C;
 
-  localparam int COUNTERS = 9;            // 0x22 to 0x2A
+  localparam int COUNTERS  = 9;           // 0x22 to 0x2A
+  localparam int EVENTS_IN = 5;
+
+  // A flop whose reset value is not 0 sits behind a gate that is also open while rst_n is low, because the
+  // simulator starts rst_n at 0 with no falling edge and would otherwise never reset it. Such flops keep
+  // their own selects, so that the edge on which the reset ends cannot load them.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
 
   logic write_control;
   logic write_bist_ctrl;
+  logic write_bist_select;
+  logic write_facets;
 
-  assign write_control   = write_req && write_addr == ADDR_CONTROL;
-  assign write_bist_ctrl = write_req && write_addr == ADDR_BIST_CTRL;
+  assign write_control     = write_req && write_addr == ADDR_CONTROL;
+  assign write_bist_ctrl   = write_req && write_addr == ADDR_BIST_CTRL;
+  assign write_bist_select = write_req && write_addr == ADDR_BIST_SELECT;
+  assign write_facets      = write_req && write_addr == ADDR_FACETS;
+
+  // SETTINGS CLOCK
+  // CONTROL, FACETS, BIST_SELECT and the refused flag share one gate, and each keeps its own select.
+  logic settings_clk;
+
+  cell_clock_gate u_settings_gate (
+    .clk       (clk),
+    .enable    (in_reset || write_control || write_facets || write_bist_select || (write_bist_ctrl && write_data[0])),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
 
   // CONTROL
   logic [2:0] control;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       control <= '0;
     end else if (write_control) begin
@@ -113,23 +137,29 @@ module reg_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_start   <= 1'b0;
-      bist_refused <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
       bist_start <= 1'b0;
       if (write_bist_ctrl && write_data[0]) begin
-        bist_start   <= start_allowed;
-        bist_refused <= !start_allowed;
+        bist_start <= start_allowed;
       end
+    end
+  end
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_refused <= 1'b0;
+    end else if (write_bist_ctrl && write_data[0]) begin
+      bist_refused <= !start_allowed;
     end
   end
 
   logic [3:0] bist_select;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_select <= '0;
-    end else if (write_req && write_addr == ADDR_BIST_SELECT) begin
+    end else if (write_bist_select) begin
       bist_select <= write_data[3:0];
     end
   end
@@ -163,10 +193,10 @@ module reg_file (
   logic [7:0] pixels [8];
   logic [5:0] shots  [8];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       facets <= 4'd8;
-    end else if (write_req && write_addr == ADDR_FACETS) begin
+    end else if (write_facets) begin
       if (write_data[3:0] == 4'd0) begin
         facets <= 4'd1;
       end else if (write_data[3:0] > 4'd8) begin
@@ -177,25 +207,52 @@ module reg_file (
     end
   end
 
+  // Pixel and shot counts of all facets share one gate, opened by a write to 0x10 to 0x1F.
+  logic shape_clk;
+
+  cell_clock_gate u_shape_gate (
+    .clk       (clk),
+    .enable    (in_reset || (write_req && write_addr[6:4] == 3'h1)),
+    .scan_en   (scan_en),
+    .gated_clk (shape_clk)
+  );
+
   for (genvar f = 0; f < 8; f++) begin : g_facet
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic skip_clk;
+
+    cell_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_req && write_addr == 7'h10 + 7'(f)),
+      .scan_en   (scan_en),
+      .gated_clk (skip_clk)
+    );
+
+    always_ff @(posedge skip_clk or negedge rst_n) begin
       if (!rst_n) begin
-        skip[f]   <= 8'h00;
-        pixels[f] <= 8'hFF;
-        shots[f]  <= 6'd8;
+        skip[f] <= 8'h00;
       end else begin
-        if (write_req && write_addr == 7'h10 + 7'(f)) begin
-          skip[f]   <= write_data[7:0];
-          pixels[f] <= write_data[15:8] == 8'd0 ? 8'd1 : write_data[15:8];
-        end
-        if (write_req && write_addr == 7'h18 + 7'(f)) begin
-          if (write_data[5:0] < 6'd8) begin
-            shots[f] <= 6'd8;
-          end else if (write_data[5:0] > 6'd32) begin
-            shots[f] <= 6'd32;
-          end else begin
-            shots[f] <= write_data[5:0];
-          end
+        skip[f] <= write_data[7:0];
+      end
+    end
+
+    always_ff @(posedge shape_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pixels[f] <= 8'hFF;
+      end else if (write_req && write_addr == 7'h10 + 7'(f)) begin
+        pixels[f] <= write_data[15:8] == 8'd0 ? 8'd1 : write_data[15:8];
+      end
+    end
+
+    always_ff @(posedge shape_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shots[f] <= 6'd8;
+      end else if (write_req && write_addr == 7'h18 + 7'(f)) begin
+        if (write_data[5:0] < 6'd8) begin
+          shots[f] <= 6'd8;
+        end else if (write_data[5:0] > 6'd32) begin
+          shots[f] <= 6'd32;
+        end else begin
+          shots[f] <= write_data[5:0];
         end
       end
     end
@@ -206,26 +263,60 @@ module reg_file (
   end
 
   // FACET TABLE
+  logic table_done;
+  logic table_write;
+  logic table_addr_clk;
+  logic table_data_clk;
+
+  assign table_done  = tbl_req && tbl_ack;
+  assign table_write = !tbl_req && write_req && write_addr == ADDR_TABLE_DATA;
+
+  // A TABLE_ADDR write in the cycle in which a table access finishes is lost, and only a finished write
+  // moves the address on.
+  cell_clock_gate u_table_addr_gate (
+    .clk       (clk),
+    .enable    (table_done ? tbl_we : write_req && write_addr == ADDR_TABLE_ADDR),
+    .scan_en   (scan_en),
+    .gated_clk (table_addr_clk)
+  );
+
+  always_ff @(posedge table_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_addr <= '0;
+    end else if (table_done) begin
+      tbl_addr <= tbl_addr + 8'd1;
+    end else begin
+      tbl_addr <= write_data[7:0];
+    end
+  end
+
+  cell_clock_gate u_table_data_gate (
+    .clk       (clk),
+    .enable    (table_write),
+    .scan_en   (scan_en),
+    .gated_clk (table_data_clk)
+  );
+
+  always_ff @(posedge table_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_wdata <= '0;
+    end else begin
+      tbl_wdata <= write_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tbl_addr     <= '0;
       tbl_req      <= 1'b0;
       tbl_we       <= 1'b0;
-      tbl_wdata    <= '0;
       table_loaded <= 1'b0;
     end else begin
-      if (tbl_req && tbl_ack) begin
+      if (table_done) begin
         tbl_req <= 1'b0;
-        if (tbl_we) begin
-          tbl_addr <= tbl_addr + 8'd1;
-        end
-      end else if (write_req && write_addr == ADDR_TABLE_ADDR) begin
-        tbl_addr <= write_data[7:0];
       end
-      if (!tbl_req && write_req && write_addr == ADDR_TABLE_DATA) begin
-        tbl_req   <= 1'b1;
-        tbl_we    <= 1'b1;
-        tbl_wdata <= write_data;
+      if (table_write) begin
+        tbl_req <= 1'b1;
+        tbl_we  <= 1'b1;
       end else if (!tbl_req && read_req && read_addr == ADDR_TABLE_DATA) begin
         tbl_req <= 1'b1;
         tbl_we  <= 1'b0;
@@ -273,14 +364,12 @@ module reg_file (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      full_a       <= '0;
-      full_b       <= '0;
-      reset_a      <= '0;
-      reset_b      <= '0;
-      full_total   <= '0;
-      reset_total  <= '0;
-      full_offset  <= '0;
-      reset_offset <= '0;
+      full_a      <= '0;
+      full_b      <= '0;
+      reset_a     <= '0;
+      reset_b     <= '0;
+      full_total  <= '0;
+      reset_total <= '0;
     end else begin
       full_a      <= gray_to_binary(full_gray_a);
       full_b      <= gray_to_binary(full_gray_b);
@@ -288,12 +377,39 @@ module reg_file (
       reset_b     <= gray_to_binary(reset_gray_b);
       full_total  <= full_a + full_b;
       reset_total <= reset_a + reset_b;
-      if (write_req && write_addr == ADDR_DROP_FULL) begin
-        full_offset <= full_total;
-      end
-      if (write_req && write_addr == ADDR_DROP_RESET) begin
-        reset_offset <= reset_total;
-      end
+    end
+  end
+
+  logic full_offset_clk;
+  logic reset_offset_clk;
+
+  cell_clock_gate u_full_offset_gate (
+    .clk       (clk),
+    .enable    (write_req && write_addr == ADDR_DROP_FULL),
+    .scan_en   (scan_en),
+    .gated_clk (full_offset_clk)
+  );
+
+  cell_clock_gate u_reset_offset_gate (
+    .clk       (clk),
+    .enable    (write_req && write_addr == ADDR_DROP_RESET),
+    .scan_en   (scan_en),
+    .gated_clk (reset_offset_clk)
+  );
+
+  always_ff @(posedge full_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      full_offset <= '0;
+    end else begin
+      full_offset <= full_total;
+    end
+  end
+
+  always_ff @(posedge reset_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_offset <= '0;
+    end else begin
+      reset_offset <= reset_total;
     end
   end
 
@@ -311,11 +427,29 @@ module reg_file (
   assign increment[7] = {1'b0, pixel_lost_return};
   assign increment[8] = {1'b0, pixel_out};
 
+  // EVENTS_IN counts in nearly every cycle of a shot, so it stays on the free clock. The others take a
+  // clock edge only when they count or are cleared.
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic clear;
+    logic counter_clk;
+
+    assign clear = write_req && write_addr == 7'h22 + 7'(c);
+
+    if (c == EVENTS_IN) begin : g_free
+      assign counter_clk = clk;
+    end else begin : g_gated
+      cell_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (clear || increment[c] != 2'd0),
+        .scan_en   (scan_en),
+        .gated_clk (counter_clk)
+      );
+    end
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[c] <= '0;
-      end else if (write_req && write_addr == 7'h22 + 7'(c)) begin
+      end else if (clear) begin
         counter[c] <= 16'(increment[c]);
       end else begin
         counter[c] <= counter[c] + 16'(increment[c]);
@@ -364,19 +498,34 @@ module reg_file (
     endcase
   end
 
-  assign direct_ack = read_req && read_addr != ADDR_TABLE_DATA;
+  logic table_read_done;
+  logic read_clk;
+
+  assign direct_ack      = read_req && read_addr != ADDR_TABLE_DATA;
+  assign table_read_done = table_done && !tbl_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ack  <= 1'b0;
-      read_data <= '0;
+      read_ack <= 1'b0;
     end else begin
-      read_ack <= direct_ack || (tbl_req && tbl_ack && !tbl_we);
-      if (direct_ack) begin
-        read_data <= read_value;
-      end else if (tbl_req && tbl_ack && !tbl_we) begin
-        read_data <= tbl_rdata;
-      end
+      read_ack <= direct_ack || table_read_done;
+    end
+  end
+
+  cell_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (direct_ack || table_read_done),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (direct_ack) begin
+      read_data <= read_value;
+    end else begin
+      read_data <= tbl_rdata;
     end
   end
 
