@@ -7,6 +7,7 @@ module bist_collar
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  bist_bus_t        bist,
   input  logic [WIDTH-1:0] rdata,
   output logic             access,     // BIST access inside this SRAM
@@ -39,9 +40,12 @@ module bist_collar
   logic             mismatch;
   logic [9:0]       compare_addr;
   logic [WIDTH-1:0] expected;
+  logic             result_clk;
 
   assign expected = pattern(bist.check_solid, bist.check_background, bist.check_invert);
 
+  // The compare stage stays on the free clock, because mismatch takes the read data in every cycle and a
+  // gated copy would no longer match it outside the test.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare      <= 1'b0;
@@ -54,14 +58,22 @@ module bist_collar
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // RESULT
+  cell_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (bist.clear || (compare && mismatch && !fail)),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail      <= 1'b0;
       fail_addr <= '0;
     end else if (bist.clear) begin
       fail      <= 1'b0;
       fail_addr <= '0;
-    end else if (compare && mismatch && !fail) begin
+    end else begin
       fail      <= 1'b1;
       fail_addr <= compare_addr;
     end

@@ -372,6 +372,7 @@ module hummock_core
   mbist u_mbist (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .bist        (bist),
     .running     (bist_running),

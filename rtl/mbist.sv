@@ -4,6 +4,7 @@ module mbist
 (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      scan_en,
   input  logic      start,
   output bist_bus_t bist,
   output logic      running,
@@ -72,7 +73,17 @@ module mbist
   assign next_down = element_info(element + 5'd1).down;
   assign last_addr = info.down ? addr == 10'd0 : addr == 10'd1023;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer stands still in IDLE, once the table clear pulse is over.
+  logic sequence_clk;
+
+  cell_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (running || start || table_clear),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= IDLE;
       element     <= '0;
@@ -131,7 +142,8 @@ module mbist
 
   // BUS
   // Every field leaves on a flop, and reads are checked two cycles after they leave, when the
-  // wrapper's read data register holds the word.
+  // wrapper's read data register holds the word. The bus stays on the free clock, because in IDLE it
+  // still settles to the current element's pattern (after reset, element 0's solid background).
   logic       check_stage;
   logic [9:0] check_stage_addr;
   logic       check_stage_solid;

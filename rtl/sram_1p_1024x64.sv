@@ -82,6 +82,7 @@ module sram_1p_1024x64
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .bist      (bist),
     .rdata     (rdata),
     .access    (bist_access),

@@ -100,6 +100,7 @@ module sram_2p_256x32
   ) u_collar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .bist      (bist),
     .rdata     (rdata),
     .access    (bist_access),
