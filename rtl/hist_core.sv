@@ -183,6 +183,7 @@ module hist_core
     peak_pick u_peak_pick (
       .clk,
       .dp_rst_n,
+      .scan_en,
       .word_valid,
       .word_first,
       .word_last,

@@ -2,6 +2,7 @@
 module peak_pick (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        scan_en,
 
   input  logic        word_valid,
   input  logic        word_first,
@@ -42,8 +43,25 @@ module peak_pick (
   logic [17:0] value_a;
   logic [17:0] value_b;
   logic        load_a;
+  logic        window_clk;
+  logic        prev_clk;
 
   assign load_a = word_valid & ~word_first;
+
+  // Window and carry gates
+  cell_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (load_a || half),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  cell_clock_gate u_prev_gate (
+    .clk       (clk),
+    .enable    (half),
+    .scan_en   (scan_en),
+    .gated_clk (prev_clk)
+  );
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -53,7 +71,6 @@ module peak_pick (
       pair_valid <= 1'b0;
       pair_fresh <= 1'b0;
       pair_last <= 1'b0;
-      start_a <= '0;
     end else begin
       half <= word_valid;
       if (word_valid) begin
@@ -63,23 +80,27 @@ module peak_pick (
       pair_valid <= load_a | half;
       pair_fresh <= half & first_q;
       pair_last <= half & last_q;
-      if (half && first_q) begin
-        start_a <= '0;
-      end else if (load_a || half) begin
-        start_a <= start_a + 9'd2;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_a || half) begin
-      value_a <= {1'b0, middle} + {2'b00, term_x};
-      value_b <= {1'b0, middle} + {2'b00, term_u};
+  always_ff @(posedge window_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      start_a <= '0;
+    end else if (half && first_q) begin
+      start_a <= '0;
+    end else begin
+      start_a <= start_a + 9'd2;
     end
-    if (half) begin
-      prev2 <= word_data[47:32];
-      prev3 <= word_data[63:48];
-    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    value_a <= {1'b0, middle} + {2'b00, term_x};
+    value_b <= {1'b0, middle} + {2'b00, term_u};
+  end
+
+  always_ff @(posedge prev_clk) begin
+    prev2 <= word_data[47:32];
+    prev3 <= word_data[63:48];
   end
 
   logic [8:0] start_b;
@@ -178,41 +199,64 @@ module peak_pick (
     end
   end
 
+  // STATE UPDATE
+  // Both gates open on pair_valid, which trails the read data's valid bit. A gate on
+  // the drain flag would close before the last word of a drain reaches the state.
+  logic state_clk;
+  logic peak_clk;
+
+  cell_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (pair_valid),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  cell_clock_gate u_peak_gate (
+    .clk       (clk),
+    .enable    (pair_valid && pair_last),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      done <= 1'b0;
+    end else begin
+      done <= pair_valid & pair_last;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
       early_valid <= 1'b0;
       back_valid <= 1'b0;
-      done <= 1'b0;
     end else begin
-      done <= pair_valid & pair_last;
-      if (pair_valid) begin
-        first_valid <= 1'b1;
-        second_valid <= next_second_valid;
-        early_valid <= early_b_valid;
-        back_valid <= 1'b1;
-      end
+      first_valid <= 1'b1;
+      second_valid <= next_second_valid;
+      early_valid <= early_b_valid;
+      back_valid <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      first_sum <= next_first_sum;
-      first_start <= next_first_start;
-      second_sum <= next_second_sum;
-      second_start <= next_second_start;
-      early_sum <= take_back1 ? back1 : early_b_sum;
-      early_start <= take_back1 ? start_a - 9'd1 : early_b_start;
-      back2 <= value_a;
-      back1 <= value_b;
-    end
-    if (pair_valid & pair_last) begin
-      peak1_start <= next_first_start;
-      peak1_sum <= next_first_sum;
-      peak2_start <= next_second_start;
-      peak2_sum <= next_second_sum;
-    end
+  always_ff @(posedge state_clk) begin
+    first_sum <= next_first_sum;
+    first_start <= next_first_start;
+    second_sum <= next_second_sum;
+    second_start <= next_second_start;
+    early_sum <= take_back1 ? back1 : early_b_sum;
+    early_start <= take_back1 ? start_a - 9'd1 : early_b_start;
+    back2 <= value_a;
+    back1 <= value_b;
+  end
+
+  always_ff @(posedge peak_clk) begin
+    peak1_start <= next_first_start;
+    peak1_sum <= next_first_sum;
+    peak2_start <= next_second_start;
+    peak2_sum <= next_second_sum;
   end
 
 endmodule
