@@ -4,6 +4,7 @@ module bank_queue #(
 ) (
   input  logic        clk,
   input  logic        dp_rst_n,
+  input  logic        scan_en,
 
   // PUSH SIDE
   input  logic        push_fire,
@@ -173,8 +174,20 @@ module bank_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
+  // An entry loads on a place, a merge or a shift into it. A close token clears the
+  // open flag of every entry, empty ones included, so it opens all of the gates.
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    cell_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (place_first[i] || place_second[i] || select_a[i] || select_b[i] || new_token
+                  || (pop && i < DEPTH - 1)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
       if (place_first[i]) begin
         entry[i] <= first_new;
       end else if (place_second[i]) begin

@@ -118,6 +118,7 @@ module hist_core
     ) u_bank_queue (
       .clk,
       .dp_rst_n,
+      .scan_en,
       .push_fire,
       .push_a(push_a[bank]),
       .push_b(push_b[bank]),
