@@ -97,11 +97,15 @@ module hist_bank
   assign open_count = phase[1] ? op_count[1] : op_count[0];
 
   logic [15:0] count_next [2];
+  logic [1:0]  merge;
+
+  assign merge[0] = open_add & open_valid & ~phase[1];
+  assign merge[1] = open_add & open_valid & phase[1];
 
   always_comb begin
     for (int slot = 0; slot < 2; slot++) begin
       count_next[slot] = op_count[slot];
-      if (open_add && open_valid && phase[1] == slot[0]) begin
+      if (merge[slot]) begin
         for (int bin = 0; bin < 4; bin++) begin
           count_next[slot][4 * bin +: 4] = op_count[slot][4 * bin +: 4] + {2'b00, open_add_count[2 * bin +: 2]};
         end
@@ -109,20 +113,40 @@ module hist_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue0) begin
-      op_tag[0] <= head_tag;
-      op_word[0] <= head_word;
-      op_count[0] <= head_count;
-    end else begin
-      op_count[0] <= count_next[0];
+  // Slot gates
+  logic [1:0] issue;
+
+  assign issue = {issue1, issue0};
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic slot_clk;
+    logic count_clk;
+
+    cell_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (issue[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    cell_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (issue[slot] || merge[slot]),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      op_tag[slot] <= head_tag;
+      op_word[slot] <= head_word;
     end
-    if (issue1) begin
-      op_tag[1] <= head_tag;
-      op_word[1] <= head_word;
-      op_count[1] <= head_count;
-    end else begin
-      op_count[1] <= count_next[1];
+
+    always_ff @(posedge count_clk) begin
+      if (issue[slot]) begin
+        op_count[slot] <= head_count;
+      end else begin
+        op_count[slot] <= count_next[slot];
+      end
     end
   end
 
