@@ -201,6 +201,7 @@ module hist_core
   readout u_readout (
     .clk,
     .dp_rst_n,
+    .scan_en,
     .fill_start,
     .fill_buffer,
     .desc,

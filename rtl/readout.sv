@@ -4,6 +4,7 @@ module readout
 (
   input  logic              clk,
   input  logic              dp_rst_n,
+  input  logic              scan_en,
 
   // SHOT SEQUENCER
   input  logic              fill_start,
@@ -116,9 +117,18 @@ module readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (desc_valid) begin
-      pixel_info[desc.buffer] <= desc;
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_info
+    logic info_clk;
+
+    cell_clock_gate u_info_gate (
+      .clk       (clk),
+      .enable    (desc_valid && desc.buffer == buffer),
+      .scan_en   (scan_en),
+      .gated_clk (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      pixel_info[buffer] <= desc;
     end
   end
 
@@ -282,10 +292,17 @@ module readout
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ret_wr_data <= next_return;
-    end
+  logic return_clk;
+
+  cell_clock_gate u_return_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    ret_wr_data <= next_return;
   end
 
 endmodule
