@@ -97,14 +97,22 @@ scheme = "qualified"
 from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
 reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
 
-# RELEASE 1.1 GOALS
-# The project's own goals for release 1.1, beside the specification's limits: standard-cell area 5% under
-# release 1.0's 987,732 um2, and the worst functional setup path at the slow corner no worse than release 1.0's
-# +0.185 ns (the scan-in branches keep only a 40 ns bound in func, so the func figure is that of the functional
-# paths).
+# RELEASE 1.2 GOALS
+# The project's own goals for release 1.2, beside the specification's limits: power at the workload at most
+# 110 mW, standard-cell area and static drop no worse than release 1.1's (932,533 um2; 1.34% on VDD, the worse
+# rail), and the worst functional setup path at the slow corner no worse than release 1.0's +0.185 ns (the
+# scan-in branches keep only a 40 ns bound in func, so the func figure is that of the functional paths).
+[[goal]]
+figure = "power_mw"
+max = 110
+
 [[goal]]
 figure = "cell_area_um2"
-max = 938000
+max = 932533
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.34
 
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
