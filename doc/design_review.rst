@@ -3,7 +3,7 @@ Hummock-HIST design review
 
 The plan was read against the requirements, and concrete cases were worked through it by hand from
 the kit's Liberty and LEF figures. No simulation or layout was run for
-the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, and the area recovery of release 1.1 added R26 to R30. Each row gives the failing case, its
+the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, and the review of release 1.2's clock gating plan added R31 to R35. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -253,3 +253,50 @@ testbench's ``+test=`` argument.
      - low
      - The ECO's last setup round runs only where setup misses its margin.
      - ``flow/eco.tcl``, ``Makefile.layout``
+   * - R31
+     - Register file gates that open only on an SPI write or a clear leave ``EVENTS_IN`` and the drop and
+       pixel counters at 0, store every ``TABLE_DATA`` word at address 0, and keep ``TABLE_LOADED`` set
+       after BIST.
+     - high
+     - Every gate's enable is the whole load condition of its registers: SPI write, increment,
+       auto-increment, clear by BIST or by reset control. ``EVENTS_IN`` counts in nearly every cycle and
+       stays on the free clock.
+     - the locked testbench's runs on the RTL (sign-off bench) and on the synthesized and final netlists
+       (sign-off gatesim); proof of both netlists against release 1.1's RTL (``make
+       equivalence-frozen``). With the auto-increment left out of ``TABLE_ADDR``'s enable, all twelve
+       runs fail.
+   * - R32
+     - A peak picker gate that follows "drain in progress" closes after the zero write of word 1023, one
+       cycle before the picker takes that word's read data, so bins 506 to 509 of elevations 28 to 31 are
+       lost in every pixel.
+     - high
+     - The picker's gates open on the registers' own loads, which follow the read data's valid bit to the
+       column hand-off. The BIST collars keep their compare stage on the free clock, so the last compare
+       always reaches the fail flags.
+     - the peak checks of every drain in the locked testbench, on the RTL and both netlists; the ``bist``
+       run on the final netlist; ``make equivalence-frozen``
+   * - R33
+     - Fewer cells on the frozen outline fail the floorplan check: removing the hold multiplexers takes
+       the utilization from 52.3% toward 48.6%, below its floor of 51%.
+     - medium
+     - The outline stays at what 53% gave release 1.0's netlist. The check passes 46.6% to 55% and prints
+       the reason, and no cell is added.
+     - ``make check-floorplan`` in CI; self-test cases ``utilization_low`` and ``utilization_high``
+   * - R34
+     - A gate on the SPI frame logic saves nothing and loses the first edge: ``spi_sclk`` runs only in a
+       frame, and a frame-in-progress flag set by the first edge gates that edge off, so every frame
+       shifts 31 bits.
+     - medium
+     - The SPI frame logic stays on the free ``spi_sclk``.
+     - the ``spi`` run on the RTL and both netlists; ``make check-gated`` lists the SPI target with no
+       gated register
+   * - R35
+     - Facet cache gates that open only on a fill and a swap miss the host's table writes: with the
+       sensor running and ``TABLE_LOADED`` clear, the next facet's line keeps the old entry, and that
+       facet is corrected with it once ``TABLE_LOADED`` is set.
+     - medium
+     - A cache line's enable includes a table write to its facet and column.
+     - ``make table-rewrite``: a testbench that rewrites the table of the current and the next facet
+       while events flow with ``TABLE_LOADED`` clear and scores every pixel against the model; its
+       self-test fails an RTL copy without the table write. No locked run writes the table with events
+       flowing, though 9 of the 12 fail on a cache that misses the write.
