@@ -455,6 +455,120 @@ The tree itself is unchanged by the script, and the differences come from routin
 spacing. Every figure stays well inside the limits of the clock check, which are 10% of the period for skew and
 40% for insertion delay.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 most registers that load in few cycles take their clock through a latch clock gate of the
+kit (``sg13g2_slgcp_1``), instantiated in the RTL through ``cell_clock_gate``. Synthesis's own gate inference
+gives no gate on the whole chip (tools notes, Clock gate inference), so each group below has its gate written
+out. A gate's enable is the whole load condition of every register behind it, written as the RTL of release
+1.1 wrote it, and those registers load on the gated clock with no hold multiplexer. The synthesized and the
+placed netlists are proved equal to release 1.1's RTL with ``scan_en`` and ``test_mode`` at 0 (``make
+equivalence-frozen``, in CI).
+
+The duty is the share of clock edges that the gates pass in the workload's power window, from the sign-off
+power run's activity (``make report-gate-duty``). The workload drains one buffer while it fills the other, so
+the peak pickers work through the whole window, and it keeps one facet, so the facet caches never load there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - registers
+     - clock
+     - load condition
+     - duty
+   * - link FIFO entries
+     - 64
+     - 2,240
+     - ``link_clk``
+     - a write to that entry
+     - 1.6%
+   * - facet cache lines, current and next
+     - 64
+     - 1,024
+     - ``clk``
+     - a fill of that line, a table write to its facet and column, or a swap
+     - 0
+   * - facet tags and present bits; table read data
+     - 2
+     - 86
+     - ``clk``
+     - a facet strobe, a fill or a table write; the return of a host table read
+     - 0
+   * - peak picker window and state, four banks
+     - 8
+     - 664
+     - ``clk``
+     - a word of read data arriving (its valid bit, up to the column hand-off)
+     - 98.6%
+   * - peak picker previous words and peaks, four banks
+     - 8
+     - 344
+     - ``clk``
+     - the second half of a word; the last pair of a column
+     - 49.5%; 0.3%
+   * - bank queue entries, 4 x 4
+     - 16
+     - 464
+     - ``clk``
+     - a place, a merge or a shift into that entry, or a close token
+     - 43.5%
+   * - bank pipeline slots, 4 x 2
+     - 16
+     - 216
+     - ``clk``
+     - the slot's issue; for the counts, its issue or a merge
+     - 24.8%
+   * - readout descriptors and return word
+     - 3
+     - 98
+     - ``clk``
+     - a descriptor of that buffer; a return word
+     - 0; 1.4%
+   * - register file words and counters
+     - 23
+     - 388
+     - ``clk``
+     - each word's own loads: SPI write, auto-increment of ``TABLE_ADDR``, counter increment or clear, BIST
+       clear, reset control
+     - 0
+   * - BIST sequencer and collar result flags
+     - 11
+     - 134
+     - ``clk``
+     - the sequencer running or starting; a clear or a first mismatch
+     - 0
+   * - SRAM read data (from release 1.0)
+     - 10
+     - 560
+     - ``clk``
+     - a read two edges earlier
+     - 49.6% in the banks, 2.8% in the return FIFO, 0 in the facet table
+
+The ten SRAM clock pins keep their own gates, opened by each access. In all 6,218 of the 7,866 registers (79%)
+are clocked through a gate (``make check-gated``, which fails below 60%).
+
+These stay on the free clock: the link receiver, the shot sequencer, the write crossbar and the return
+serializer, which load in most cycles; ``EVENTS_IN`` and the drop totals, which count in nearly every cycle;
+the facet correction's pipeline stages and the bank pipeline's write data, which load whenever the stage is
+free; the SPI frame logic, because ``spi_sclk`` runs only during a frame and a gate opened by the frame would
+lose its first edge; the synchronizers, the Gray pointers, the reset synchronizers and the ``ret_ready`` flop;
+the BIST bus and the collars' compare stage, so that the last compare always reaches the fail flags; and
+groups of fewer than about eight registers, whose gate costs more than it saves.
+
+Every gate takes ``scan_en`` on its test enable, so in ``shift`` every register shifts; the floorplan check
+fails a gate whose ``SCE`` does not come from the ``scan_en`` pad through buffers and inverter pairs. In
+``bist`` ``scan_en`` is 0 and the BIST registers load by their own enables. A gate is a sink of its clock's
+tree, placed by the placer among the registers it drives, and the tree builder balances the branches below it
+against the free registers. The gate's enable arrives about a gate insertion earlier than at a register; the
+flow reports the worst setup and hold check at the gates' enable pins in every mode and corner (``GATING``
+lines of ``make report-ports``), and sign-off times them with the rest.
+
+The outline stays at what 53% gave release 1.0's netlist. Without the hold multiplexers release 1.2's netlist
+fills about 48% of it, and the floorplan check passes 46.6% to 55% with that reason. No cell is added.
+
 Ties and wide nets
 ~~~~~~~~~~~~~~~~~~
 
