@@ -187,15 +187,19 @@ module bank_queue #(
       .gated_clk (entry_clk[i])
     );
 
+    entry_t value;
+
     always_ff @(posedge entry_clk[i]) begin
       if (place_first[i]) begin
-        entry[i] <= first_new;
+        value <= first_new;
       end else if (place_second[i]) begin
-        entry[i] <= second_new;
+        value <= second_new;
       end else begin
-        entry[i] <= shifted[i];
+        value <= shifted[i];
       end
     end
+
+    assign entry[i] = value;
   end
 
   // HEAD

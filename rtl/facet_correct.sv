@@ -325,25 +325,31 @@ module facet_correct
       .gated_clk (next_clk[column])
     );
 
+    logic [15:0] cur_line;
+    logic [15:0] next_line;
+
     always_ff @(posedge cur_clk[column]) begin
       if (cur_write && write_line[column]) begin
-        cur_entry[column] <= tbl_wdata;
+        cur_line <= tbl_wdata;
       end else if (cur_fill && fill_line[column]) begin
-        cur_entry[column] <= sram_rdata;
+        cur_line <= sram_rdata;
       end else begin
-        cur_entry[column] <= next_entry[column];
+        cur_line <= next_entry[column];
       end
     end
 
     always_ff @(posedge next_clk[column]) begin
       if (next_write && write_line[column]) begin
-        next_entry[column] <= tbl_wdata;
+        next_line <= tbl_wdata;
       end else if (next_fill && fill_line[column]) begin
-        next_entry[column] <= sram_rdata;
+        next_line <= sram_rdata;
       end else begin
-        next_entry[column] <= cur_entry[column];
+        next_line <= cur_entry[column];
       end
     end
+
+    assign cur_entry[column] = cur_line;
+    assign next_entry[column] = next_line;
   end
 
   // STAGES L0 TO L2

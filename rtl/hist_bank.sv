@@ -136,18 +136,24 @@ module hist_bank
       .gated_clk (count_clk)
     );
 
+    logic [9:0]  word;
+    logic [15:0] count;
+
     always_ff @(posedge slot_clk) begin
       op_tag[slot] <= head_tag;
-      op_word[slot] <= head_word;
+      word <= head_word;
     end
 
     always_ff @(posedge count_clk) begin
       if (issue[slot]) begin
-        op_count[slot] <= head_count;
+        count <= head_count;
       end else begin
-        op_count[slot] <= count_next[slot];
+        count <= count_next[slot];
       end
     end
+
+    assign op_word[slot] = word;
+    assign op_count[slot] = count;
   end
 
   // ADD

@@ -133,9 +133,13 @@ module link_fifo
       .gated_clk (entry_clk[entry])
     );
 
+    link_beat_t beat;
+
     always_ff @(posedge entry_clk[entry]) begin
-      entries[entry] <= wr_beat;
+      beat <= wr_beat;
     end
+
+    assign entries[entry] = beat;
   end
 
   // READ SIDE

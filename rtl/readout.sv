@@ -127,9 +127,13 @@ module readout
       .gated_clk (info_clk)
     );
 
+    pixel_desc_t info;
+
     always_ff @(posedge info_clk) begin
-      pixel_info[buffer] <= desc;
+      info <= desc;
     end
+
+    assign pixel_info[buffer] = info;
   end
 
   // OWNERSHIP CHECKS

@@ -89,7 +89,7 @@ reason = "The chip reset and the registered reset requests of one domain assert 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_link_fifo.entries"]
+from = ["u_core.u_link_fifo.g_entry*"]
 reason = "A FIFO word is read only once the synchronized Gray write pointer shows it written."
 
 [[crossing]]

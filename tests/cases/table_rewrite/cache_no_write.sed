@@ -1,1 +1,1 @@
-s/^\( *\)\(\(cur\|next\)_entry\[[a-z_]*\]\) <= tbl_wdata;/\1\2 <= \2;/
+s/^\( *\)\(\(cur\|next\)_line\) <= tbl_wdata;/\1\2 <= \2;/
