@@ -24,15 +24,15 @@ def simulate(args):
         return None
     text = log.read_text(errors='replace')
     lines = [line for line in text.splitlines() if 'warning' not in line]
-    verdicts = [line for line in lines if re.match(r'TABLE REWRITE (PASS|FAIL)', line)]
-    if len(verdicts) != 1 or (status != 0 and verdicts[0].startswith('TABLE REWRITE PASS')):
+    verdicts = [line for line in lines if re.match(r'BENCH (PASS|FAIL)', line)]
+    if len(verdicts) != 1 or (status != 0 and verdicts[0].startswith('BENCH PASS')):
         print(f'simulation ended without a verdict (exit {status}), see {log}')
         print('\n'.join(lines[-12:]))
         return None
     for line in lines:
-        if 'BENCH ERROR' in line or 'counters:' in line or line.startswith('TABLE REWRITE') or line.endswith(' errors'):
+        if 'BENCH ERROR' in line or 'counters:' in line or line.startswith('BENCH ') or line.endswith(' errors'):
             print(line)
-    return verdicts[0].startswith('TABLE REWRITE PASS')
+    return verdicts[0].startswith('BENCH PASS')
 
 
 def main():

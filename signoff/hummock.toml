@@ -97,6 +97,13 @@ scheme = "qualified"
 from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
 reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
 
+# EXTRA BENCHES
+# Beside the locked testbench: the facet table rewritten while events flow with TABLE_LOADED clear.
+[[extra_bench]]
+top = "table_rewrite_tb"
+files = ["tb/hist_model.sv", "tests/table_rewrite_tb.sv"]
+plusargs = ["+seed=1"]
+
 # RELEASE 1.2 GOALS
 # The project's own goals for release 1.2, beside the specification's limits: power at the workload at most
 # 110 mW, standard-cell area and static drop no worse than release 1.1's (932,533 um2; 1.34% on VDD, the worse

@@ -457,8 +457,8 @@ module table_rewrite_tb;
     check_counters();
     $display("%0d ns: %0d headers, %0d column returns, %0d events sent, %0d shots, %0d errors",
              $time, model.headers, model.columns, model.events_sent, shots_sent + 1, model.errors);
-    if (model.errors == 0) $display("TABLE REWRITE PASS");
-    else $display("TABLE REWRITE FAIL %0d errors", model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL table rewrite, %0d errors", model.errors);
     $finish;
   end
 
@@ -466,7 +466,7 @@ module table_rewrite_tb;
   initial begin
     #2ms;
     fail("watchdog: run did not finish in 2 ms");
-    $display("TABLE REWRITE FAIL %0d errors", model.errors);
+    $display("BENCH FAIL table rewrite, %0d errors", model.errors);
     $finish;
   end
 
