@@ -209,6 +209,7 @@ module table_rewrite_tb;
   // corrected or dropped. Strobes come only after whole pixels, because a short pixel would close while
   // the one before it still drains, and be lost.
   bit   traffic_on = 0;
+  bit   traffic_done = 0;
   bit   events_on = 1;
   bit   strobe_pending = 0;
   int   strobe_facet = 0;
@@ -243,6 +244,13 @@ module table_rewrite_tb;
       shots_sent++;
     end
   endtask
+
+  // The link runs in a process of its own from the moment the traffic is turned on until it is turned off.
+  initial begin
+    wait (traffic_on);
+    traffic();
+    traffic_done = 1;
+  end
 
   task automatic wait_shots(int count);
     repeat (count) @(shot_begin);
@@ -400,53 +408,50 @@ module table_rewrite_tb;
     traffic_on = 1;
     strobe_facet = 0;
     strobe_pending = 1;
-    fork
-      traffic();
-      begin
-        // OLD TABLE IN USE
-        next_facet(1);
-        next_facet(2);
-        next_facet(0);
-        wait_shots(3);
 
-        // WHOLE REWRITE IN ONE FACET
-        // Facet 0's cache and the next facet's are complete with the old table when the writes begin. The
-        // events go on and are dropped for the table until TABLE_LOADED is set again.
-        $display("%0d ns rewrite of facets 0 and 1 in facet %0d, shot %0d", $time, facet_now, shots_sent);
-        quiet_write(TABLE_CTRL, 0);
-        write_facet(0, 0, 32, 1);
-        write_facet(1, 0, 32, 1);
-        write_facet(2, 0, 8, 1);
-        quiet_write(TABLE_CTRL, 1);
-        $display("%0d ns TABLE_LOADED set in facet %0d, shot %0d", $time, facet_now, shots_sent);
-        wait_shots(PIXEL_SHOTS);
-        next_facet(1);
-        next_facet(2);
-        next_facet(0);
+    // OLD TABLE IN USE
+    next_facet(1);
+    next_facet(2);
+    next_facet(0);
+    wait_shots(3);
 
-        // SINGLE WRITES AT A FACET STROBE
-        // Each write lands on the facet that the strobe makes current, or on the one whose cache the strobe
-        // starts to load. TABLE_LOADED is set again within that facet, so the next strobe brings the written
-        // line into use before the cache can drop it.
-        foreach (leads[round]) begin
-          strobe_to = (facet_now + 1) % FACET_COUNT;
-          target = round % 2 ? (strobe_to + 1) % FACET_COUNT : strobe_to;
-          column = (7 * round + 3) % 32;
-          $display("%0d ns write of facet %0d column %0d at %0.1f cycles from the strobe to facet %0d",
-                   $time, target, column, leads[round], strobe_to);
-          quiet_write(TABLE_CTRL, 0);
-          write_at_strobe(strobe_to, target * 32 + column, moved_entry(model.table_entry[target * 32 + column]),
-                          leads[round]);
-          wait_shots(1);
-          quiet_write(TABLE_CTRL, 1);
-          wait_shots(3);
-        end
-        next_facet((facet_now + 1) % FACET_COUNT);
-        next_facet((facet_now + 1) % FACET_COUNT);
-        wait_pixel_end();
-        traffic_on = 0;
-      end
-    join
+    // WHOLE REWRITE IN ONE FACET
+    // Facet 0's cache and the next facet's are complete with the old table when the writes begin. The
+    // events go on and are dropped for the table until TABLE_LOADED is set again.
+    $display("%0d ns rewrite of facets 0 and 1 in facet %0d, shot %0d", $time, facet_now, shots_sent);
+    quiet_write(TABLE_CTRL, 0);
+    write_facet(0, 0, 32, 1);
+    write_facet(1, 0, 32, 1);
+    write_facet(2, 0, 8, 1);
+    quiet_write(TABLE_CTRL, 1);
+    $display("%0d ns TABLE_LOADED set in facet %0d, shot %0d", $time, facet_now, shots_sent);
+    wait_shots(PIXEL_SHOTS);
+    next_facet(1);
+    next_facet(2);
+    next_facet(0);
+
+    // SINGLE WRITES AT A FACET STROBE
+    // Each write lands on the facet that the strobe makes current, or on the one whose cache the strobe
+    // starts to load. TABLE_LOADED is set again within that facet, so the next strobe brings the written
+    // line into use before the cache can drop it.
+    foreach (leads[round]) begin
+      strobe_to = (facet_now + 1) % FACET_COUNT;
+      target = round % 2 ? (strobe_to + 1) % FACET_COUNT : strobe_to;
+      column = (7 * round + 3) % 32;
+      $display("%0d ns write of facet %0d column %0d at %0.1f cycles from the strobe to facet %0d",
+               $time, target, column, leads[round], strobe_to);
+      quiet_write(TABLE_CTRL, 0);
+      write_at_strobe(strobe_to, target * 32 + column, moved_entry(model.table_entry[target * 32 + column]),
+                      leads[round]);
+      wait_shots(1);
+      quiet_write(TABLE_CTRL, 1);
+      wait_shots(3);
+    end
+    next_facet((facet_now + 1) % FACET_COUNT);
+    next_facet((facet_now + 1) % FACET_COUNT);
+    wait_pixel_end();
+    traffic_on = 0;
+    wait (traffic_done);
 
     // A facet that skips every shot closes the last pixel and opens none.
     last_facet = (facet_now + 1) % FACET_COUNT;
