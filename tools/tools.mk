@@ -66,7 +66,13 @@ equivalence-frozen: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml
 	git archive $(FROZEN_RTL_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)
 	python3 -c 'import json; print(" ".join("$(FROZEN_DIR)/" + f for f in json.load(open("$(FROZEN_DIR)/design.json"))["files"]))' \
 	  > $(FROZEN_DIR)/files.txt
+	$(MAKE) -j 2 equivalence-frozen-synth equivalence-frozen-place
+
+# The two proofs against release 1.1's RTL take minutes each, so they run side by side.
+equivalence-frozen-synth:
 	$(call prove,frozen_synth,$(BUILD_DIR)/synth.v,$$(cat $(FROZEN_DIR)/files.txt))
+
+equivalence-frozen-place:
 	$(call prove,frozen_place,$(BUILD_DIR)/place.v,$$(cat $(FROZEN_DIR)/files.txt))
 
 # SIMULATION
@@ -85,7 +91,7 @@ sim:
 	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) -nospecify \
 	  --top $(BENCH_TOP) --threads $(THREADS) $(BENCH_PLUSARGS)
 
-.PHONY: equivalence equivalence-frozen sim tools-check
+.PHONY: equivalence equivalence-frozen equivalence-frozen-synth equivalence-frozen-place sim tools-check
 
 # TOOL CHECK
 # Every tool is part of the machine image; a missing one fails the run.
