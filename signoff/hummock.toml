@@ -104,6 +104,13 @@ top = "table_rewrite_tb"
 files = ["tb/hist_model.sv", "tests/table_rewrite_tb.sv"]
 plusargs = ["+seed=1"]
 
+# One pixel whose second peak passes 512 counts in a bank-2 column, with DROP_INVALID cleared by the last
+# write before it counts.
+[[extra_bench]]
+top = "tall_peaks_tb"
+files = ["tb/hist_model.sv", "tests/tall_peaks_tb.sv"]
+plusargs = ["+seed=1"]
+
 # RELEASE 1.2 GOALS
 # The project's own goals for release 1.2, beside the specification's limits: power at the workload at most
 # 110 mW, standard-cell area and static drop no worse than release 1.1's (932,533 um2; 1.34% on VDD, the worse
