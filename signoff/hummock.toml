@@ -105,7 +105,7 @@ files = ["tb/hist_model.sv", "tests/table_rewrite_tb.sv"]
 plusargs = ["+seed=1"]
 
 # One pixel whose second peak passes 512 counts in a bank-2 column, with DROP_INVALID cleared by the last
-# write before it counts.
+# write before it counts, then events on the link in test mode, where the link domain runs from clk.
 [[extra_bench]]
 top = "tall_peaks_tb"
 files = ["tb/hist_model.sv", "tests/tall_peaks_tb.sv"]

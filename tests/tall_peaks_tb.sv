@@ -1,4 +1,4 @@
-// One pixel with two tall peaks in a bank-2 column, counted after a counter clear, scored against hist_model at the pins.
+// One pixel with tall peaks in a bank-2 column, then a few events in test mode, scored against hist_model at the pins.
 `timescale 1ns/1ps
 
 module tall_peaks_tb;
@@ -41,6 +41,7 @@ module tall_peaks_tb;
   // PINS
   logic        clk = 0;
   logic        rst_n = 1;
+  logic        test_mode = 0;
   logic        link_clk = 0;
   logic [15:0] link_a_data = 0;
   logic        link_a_valid = 0;
@@ -62,7 +63,7 @@ module tall_peaks_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .link_clk     (link_clk),
     .link_a_data  (link_a_data),
     .link_a_valid (link_a_valid),
@@ -88,9 +89,11 @@ module tall_peaks_tb;
   always #(CLK_NS / 2) clk = ~clk;
   always @(posedge clk) cycle <= cycle + 1;
 
+  bit link_clk_on = 1;
+
   initial begin
     #3.7;
-    forever #(LINK_NS / 2) link_clk = ~link_clk;
+    forever #(LINK_NS / 2) link_clk = link_clk_on && !link_clk;
   end
 
   function automatic void fail(string text);
@@ -289,6 +292,41 @@ module tall_peaks_tb;
     events.shuffle();
   endfunction
 
+  // TEST MODE
+  // The link domain must run from clk in test mode. link_clk is stopped, and the events of a few beats
+  // are driven from clk onto an invalid column. Both clock muxes are switched while their inputs are low,
+  // so that no edge is added. The SPI frame logic runs from clk as well and sends one write of zeros to
+  // the ID register, which ignores it.
+  task automatic test_mode_events(int beats);
+    link_clk_on = 0;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    #1;
+    test_mode = 1;
+    for (int beat = 0; beat < beats; beat++) begin
+      @(posedge clk);
+      #2;
+      link_facet   = 0;
+      link_shot    = 0;
+      link_a_valid = 1;
+      link_a_data  = event_word(1, $urandom % 512);
+      link_b_valid = 1;
+      link_b_data  = event_word(1, $urandom % 512);
+      model.beat(0, 0, 0, 1, link_a_data, 1, link_b_data);
+    end
+    @(posedge clk);
+    #2;
+    link_a_valid = 0;
+    link_b_valid = 0;
+    repeat (20) @(posedge clk);
+    @(negedge clk);
+    #1;
+    test_mode = 0;
+    #1;
+    link_clk_on = 1;
+    repeat (30) @(posedge clk);
+  endtask
+
   // RUN
   initial begin
     bit [15:0] value;
@@ -343,6 +381,11 @@ module tall_peaks_tb;
     link_shot_events(0, 0, events);
 
     wait_idle();
+    check_counters();
+
+    // EVENTS IN TEST MODE
+    test_mode_events(10);
+    $display("%0d ns 20 invalid events sent in test mode", $time);
     check_counters();
     $display("%0d ns: %0d headers, %0d column returns, %0d events sent, %0d errors",
              $time, model.headers, model.columns, model.events_sent, model.errors);
