@@ -111,6 +111,13 @@ top = "tall_peaks_tb"
 files = ["tb/hist_model.sv", "tests/tall_peaks_tb.sv"]
 plusargs = ["+seed=1"]
 
+# Single table writes into the full facet caches, one address parity at a time, after a first facet that
+# arrives in test mode with link_clk stopped.
+[[extra_bench]]
+top = "cache_lines_tb"
+files = ["tb/hist_model.sv", "tests/cache_lines_tb.sv"]
+plusargs = ["+seed=1"]
+
 # RELEASE 1.2 GOALS
 # The project's own goals for release 1.2, beside the specification's limits: power at the workload at most
 # 110 mW, standard-cell area and static drop no worse than release 1.1's (932,533 um2; 1.34% on VDD, the worse
