@@ -296,7 +296,7 @@ testbench's ``+test=`` argument.
        facet is corrected with it once ``TABLE_LOADED`` is set.
      - medium
      - A cache line's enable includes a table write to its facet and column.
-     - ``make table-rewrite``: a testbench that rewrites the table of the current and the next facet
-       while events flow with ``TABLE_LOADED`` clear and scores every pixel against the model; its
-       self-test fails an RTL copy without the table write. No locked run writes the table with events
+     - ``make table-rewrite`` and the sign-off command's extra bench of the same file: a testbench that
+       rewrites the table of the current and the next facet while events flow with ``TABLE_LOADED`` clear
+       and scores every pixel against the model; its self-test fails an RTL copy without the table write. No locked run writes the table with events
        flowing, though 9 of the 12 fail on a cache that misses the write.

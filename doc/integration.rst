@@ -438,37 +438,48 @@ The tester must keep to these rules.
 Power
 -----
 
-The figures below come from release 1.1's record run (run record "Area recovery on the frozen RTL"). Power is
-taken at the typical corner in the functional mode, over the 18.0 us window of the sustained workload. That
-workload keeps the link at two events a cycle over all columns while the previous pixel drains, as the
-Hummock-HIST specification, section Power, describes.
+The figures below come from release 1.2's record run (run record "Register clock gating (release 1.2)").
+Power is taken at the typical corner in the functional mode, over the 18.0 us window of the sustained
+workload. That workload keeps the link at two events a cycle over all columns while the previous pixel drains,
+as the Hummock-HIST specification, section Power, describes.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.1
+     - release 1.2
    * - total power
      - 120.7 mW
+     - 102.8 mW
    * - SRAMs
+     - 62.8 mW
      - 62.8 mW
    * - registers
      - 31.6 mW
-   * - clock tree
+     - 17.2 mW
+   * - clock trees and clock gates
      - 12.7 mW
+     - 9.9 mW
    * - pads
+     - 8.5 mW
      - 8.5 mW
    * - other logic
      - 5.1 mW
+     - 4.5 mW
    * - static drop, VDD
      - 16.1 mV (1.34%)
+     - 13.1 mV (1.09%)
    * - static drop, VSS
      - 12.3 mV (1.02%)
+     - 10.0 mV (0.83%)
 
 The specification's limit on static drop is 1.6% per rail at this workload. The drop is computed with
 ideal supplies at the six VDD and six VSS pads and leaves out the pads' own current. IOVDD and IOVSS were
 not analysed. Activity comes from a simulation without cell delays, so glitch power is not included.
-Leakage is 0.05 mW of the total.
+Leakage is 0.06 mW of the total. Most registers take their clock through a gate (the plan, section Register
+clock gates), so the power follows the traffic more closely than in release 1.1: with the link idle, the link
+FIFO entries and the bank queue entries take no clock edge. Power at other loads was not measured.
 
 Hand-off views
 --------------

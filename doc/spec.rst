@@ -4,7 +4,7 @@ Hummock-HIST specification
 Hummock-HIST is the receive processor of an industrial polygon-mirror lidar. It sits beside a
 32-pixel SPAD line sensor, takes its photon timestamps on a two-lane link, builds a range histogram
 of every output column for each pixel of the scan, and returns the two strongest peaks of every
-column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and 45,811 cells, clocked at
+column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and 36,514 cells, clocked at
 100 MHz. We lay it out flat as one level named ``hummock``.
 
 What is seen at the pins and in the registers is given in the Hummock-HIST interface. This note is
@@ -169,12 +169,13 @@ still drains, and the first pixel of the new facet would be lost every time.
 Size
 ----
 
-The chip is planned at 45,811 cells, the count that sign-off takes from release 1.1's synthesis of the
-frozen RTL at high effort with the bank queues at depth 4 (47,344 at medium effort in release 1.0). The specification's ceiling of 60,000 cells stands. The first plan
+The chip is planned at 36,514 cells, the count that sign-off takes from release 1.2's synthesis at high
+effort with the bank queues at depth 4 (45,811 in release 1.1 before the clock gates removed the hold
+multiplexers, 47,344 at medium effort in release 1.0). The specification's ceiling of 60,000 cells stands. The first plan
 of about 30,000 cells did not allow for the 64-entry link FIFO and the two facet caches being
 flip-flops, and the link FIFO and the facet correction alone now take 38% of the cells.
 
-The breakdown below comes from a second synthesis of the same RTL with the same libraries and
+The breakdown below comes from a second synthesis of release 1.1's RTL, before the clock gates, with the same libraries and
 constraints, in which every module is kept and optimized across its borders. It counts 49,810 cells,
 5% more than the flat synthesis, so each figure is a unit's share rather than its exact count in the
 flat netlist. Its 7,866 flip-flops equal the registers of the flat netlist.

@@ -116,3 +116,21 @@ produce the figure.
      - none; SIGNOFF PASS with --release
      - 932,533
      - 2026-12-23-area-recovery, doc/release-1.1.rst
+   * - clock gating trials (6 layouts)
+     - final database
+     - +0.284 to +0.477
+     - 0
+     - +0.047 to +0.077
+     - -
+     - -
+     - 880,436 to 911,925
+     - 2026-12-24-clock-gating, section Attempts
+   * - release 1.2 record run from a clean checkout of commit c742d9f
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +0.297
+     - 0
+     - +0.047
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS
+     - 880,436
+     - 2026-12-24-clock-gating, runs/signoff.csv

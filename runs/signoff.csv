@@ -4,16 +4,16 @@ hummock,bench_peak_lost_events,0
 hummock,bench_shot_cycles,271
 hummock,bench_window_end_ns,111993
 hummock,bench_window_start_ns,93989
-hummock,cell_area_um2,932533
+hummock,cell_area_um2,880436
 hummock,core_area_um2,3.98146e+06
 hummock,die_area_um2,7.40711e+06
-hummock,excepted_endpoints,10882
+hummock,excepted_endpoints,11104
 hummock,exceptions,17
-hummock,hold_slack_ns,0.09461
+hummock,hold_slack_ns,0.047264
 hummock,max_delays_ns,50
 hummock,period_ns,10
-hummock,power_mw,120.737
-hummock,setup_slack_ns,0.2633
-hummock,synth_cells,45811
-hummock,timed_endpoints,64876
-hummock,wire_length_um,4.05861e+06
+hummock,power_mw,102.849
+hummock,setup_slack_ns,0.297351
+hummock,synth_cells,36514
+hummock,timed_endpoints,65707
+hummock,wire_length_um,3.50294e+06
