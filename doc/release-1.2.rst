@@ -1,7 +1,8 @@
 Hummock-HIST release 1.2
 ========================
 
-Release 1.2 is the commit that adds this note and the record of commit c742d9f's whole run. It cuts the power at the workload from 120.74 mW to 102.85 mW by clocking most
+Release 1.2 is commit 45bf257, which adds this note and the record of commit c742d9f's whole run. It is not
+signed off under the release bars (see Verdict). It cuts the power at the workload from 120.74 mW to 102.85 mW by clocking most
 registers through latch clock gates: 235 gates, 6,218 of the 7,866 registers behind one (the plan, section
 Register clock gates). The testbench, the outline, the pads, the macro placement, the grid and the scan chains
 stay as release 1.1 (commit e9e96e2) has them. The figures come from the record run of commit c742d9f from a
@@ -14,8 +15,13 @@ Verdict
 gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record do not apply. Nothing is
 pending. The run took 66 minutes, 42 of them in DRC. Its mutant check counts the three benches beside the
 locked testbench (27 of 30 and 19 of 20); by the locked testbench alone, which is what binds at a release, the
-draw is 23 of 30, under the bar of 26. The release bars run next, from a clean checkout of the commit that
-adds this note.
+draw is 23 of 30, under the bar of 26.
+
+``make signoff THREADS=10 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` from a clean checkout of commit 45bf257
+gave SIGNOFF FAIL: 29 checks passed, the record check's 20 figures within 2% of ``runs/signoff.csv`` among
+them, and mutants failed with 23 of 30 caught (one more proved equivalent), where a release needs 26. Frozen,
+rebuilt, levels and faults do not apply. It rebuilt the same layout, and took 57 minutes. Release 1.2 is
+therefore not signed off; the commits after 45bf257 change documents only.
 
 Against release 1.1
 -------------------

@@ -13,6 +13,11 @@ passed, and frozen, rebuilt, levels, faults and record do not apply (the record 
 them in DRC. The layout and its figures equal those of the last trial layout below, built from the same
 commit's scripts.
 
+The release bars then ran from a clean checkout of commit 45bf257, which adds this record: ``make signoff
+THREADS=10 SIGNOFF_JOBS=14 SIGNOFF_ARGS=--release`` gave SIGNOFF FAIL in 57 minutes, with 29 checks passed (the
+record check's 20 figures within 2% among them) and mutants failed: 23 of 30 by the locked testbench alone,
+against 26 (section Mutants).
+
 Where the gates come from
 -------------------------
 

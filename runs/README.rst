@@ -134,3 +134,12 @@ produce the figure.
      - none; SIGNOFF PASS
      - 880,436
      - 2026-12-24-clock-gating, runs/signoff.csv
+   * - release 1.2 release run from a clean checkout of commit 45bf257
+     - routed, filled, sealed GDS; hand-off views; all checks with the release bars
+     - +0.297
+     - 0
+     - +0.047
+     - not reported; router and its checker clean
+     - mutants (23 of 30 by the locked testbench); SIGNOFF FAIL with --release
+     - 880,436
+     - 2026-12-24-clock-gating, doc/release-1.2.rst

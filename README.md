@@ -14,11 +14,13 @@ pairs facing their channels, the central channel, the north strip with the facet
 the clock nets over the cells (densest over the link FIFO in the northwest, where each entry's gated clock
 reaches registers spread across the FIFO), and the empty northeast keep-out.
 
-**Release 1.2's record run passes; its release bars are still to be met.** `make signoff SIGNOFF_ARGS=--record`
+**Release 1.2's record run passes; its release run fails on mutants alone.** `make signoff SIGNOFF_ARGS=--record`
 ran from a clean checkout of commit c742d9f to the filled, sealed GDS, the own checks, the hand-off views and
 the whole sign-off run, and gave SIGNOFF PASS with 29 checks passed and nothing pending
 (`runs/2026-12-24-clock-gating.rst`). At a release the mutant check counts the locked testbench alone, which
-catches 23 of the 30 mutants drawn over the gated RTL, under the bar of 26 (`doc/release-1.2.rst`).
+catches 23 of the 30 mutants drawn over the gated RTL, under the bar of 26: the release run of commit 45bf257,
+which adds the record, gave SIGNOFF FAIL with 29 checks passed, the record check included, and mutants failed
+(`doc/release-1.2.rst`). Release 1.2 is not signed off.
 
 Release 1.2 clocks 6,218 of the 7,866 registers through 235 latch clock gates and draws 102.85 mW at the
 workload against release 1.1's 120.74 mW (the plan, section Register clock gates; `doc/release-1.2.rst`).
@@ -35,7 +37,7 @@ failing test, named in its commit.
 ## Targets and results
 
 Figures are from the record run of commit c742d9f from a clean checkout
-(`runs/2026-12-24-clock-gating.rst`, figures in `runs/signoff.csv`); the release bars run from a clean checkout of the commit that adds that record. "Bench" is the
+(`runs/2026-12-24-clock-gating.rst`, figures in `runs/signoff.csv`); the release run of commit 45bf257 repeated them. "Bench" is the
 sign-off bench check of the twelve testbench runs.
 
 | target | specification | measured | source |
@@ -107,11 +109,11 @@ Closed: the specification, the self-checking testbench with twelve runs (locked)
 it, the protocol models, the constraints of the three modes, the flow from synthesis through an ECO stage on
 the routed layout to a sealed, filled GDS, the hand-off views, the project's own checks, release 1.1 (record
 and release runs SIGNOFF PASS), and release 1.2's record run of commit c742d9f, SIGNOFF PASS from a clean
-checkout. `signoff/pending` is empty.
+checkout; its release run of commit 45bf257 fails on mutants alone. `signoff/pending` is empty.
 
 Left open:
 
-- Release 1.2 under the release bars: the locked testbench alone catches 23 of the 30 mutants drawn over the
+- Release 1.2 under the release bars (SIGNOFF FAIL, mutants): the locked testbench alone catches 23 of the 30 mutants drawn over the
   gated RTL, and a release needs 26. The survivors lie in the new gate enables and the test-mode link clock
   multiplexer; the benches beside the locked one catch them (`runs/2026-12-24-clock-gating.rst`, section
   Mutants).
