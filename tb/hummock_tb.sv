@@ -83,6 +83,7 @@ module hummock_tb;
   real        period_ns = 10.0;
   real        link_period_ns;
   real        link_phase_ns;
+  bit         link_running = 1;       // link_clk stops low while clear
   hist_model  model;
   longint     cycle = 0;              // clk cycles since time 0
   bit         in_spec = 1;            // traffic keeps within 128 events a shot
@@ -110,7 +111,10 @@ module hummock_tb;
       forever #(period_ns / 2) clk = ~clk;
       begin
         #(link_phase_ns);
-        forever #(link_period_ns / 2) link_clk = ~link_clk;
+        forever begin
+          #(link_period_ns / 2);
+          if (link_running || link_clk) link_clk = ~link_clk;
+        end
       end
     join_none
   end
@@ -120,11 +124,22 @@ module hummock_tb;
   endtask
 
   // WATCHDOG
+  // A run's own stimulus must end within 1 ms. A phase added after it has a bound of its own, counted from the
+  // phase's start.
+  real   watchdog_end_ns = 1.0e6;
+  string watchdog_text = "run did not finish in 1 ms";
+
   initial begin
-    #1ms;
-    fail("watchdog: run did not finish in 1 ms");
+    do #(watchdog_end_ns - $realtime); while ($realtime < watchdog_end_ns);
+    fail($sformatf("watchdog: %s", watchdog_text));
     finish_run();
   end
+
+  task automatic phase_watchdog(string name, real budget_us);
+    watchdog_end_ns = $realtime + budget_us * 1000.0;
+    watchdog_text = $sformatf("phase %s did not finish in %0.0f us", name, budget_us);
+    $display("%0d ns phase %s", $time, name);
+  endtask
 
   // LINK DRIVER
   function automatic bit [15:0] event_word(int column, int bin);
@@ -268,6 +283,7 @@ module hummock_tb;
     if (monitor_on && rst_n) begin
       if ($isunknown(ret_valid)) fail("ret_valid unknown");
       else if (ret_valid) begin
+        if (test_mode) fail("ret_valid in test mode");
         if (!ready_q2) fail("ret_valid without ret_ready two edges before");
         if ($isunknown(ret_data) || $isunknown(ret_last)) fail("ret_data or ret_last unknown with ret_valid");
         if (ret_valid_forbidden_from >= 0 && cycle >= ret_valid_forbidden_from && cycle <= ret_valid_forbidden_to)
@@ -1413,6 +1429,396 @@ module hummock_tb;
     check_counters();
   endtask
 
+  // ADDED PHASES
+  // These phases follow the own stimulus of a run, which has ended with the datapath idle and its counters
+  // checked. Each sets up what it needs and ends with the datapath idle and the counters checked again.
+
+  // One link beat driven at once, for the test-mode phases, where link_clk is stopped and clk runs the link.
+  task automatic drive_beat(bit facet, bit [2:0] facet_number, bit shot,
+                            bit a_valid, bit [15:0] a_data, bit b_valid, bit [15:0] b_data);
+    link_facet   = facet;
+    link_shot    = facet ? 1'($urandom) : shot;
+    link_a_valid = facet ? 1'($urandom) : a_valid;
+    link_a_data  = facet ? {13'($urandom), facet_number} : a_valid ? a_data : 16'($urandom);
+    link_b_valid = b_valid;
+    link_b_data  = b_valid ? b_data : 16'($urandom);
+    model.beat(facet, facet_number, shot, a_valid && !facet, a_data, b_valid, b_data);
+  endtask
+
+  // Stops link_clk low and raises test_mode while both clocks are low, so that the link clock multiplexer
+  // makes no short pulse.
+  task automatic enter_test_mode();
+    link_running = 0;
+    wait (!link_clk);
+    clocks(4);
+    @(negedge clk);
+    #1 test_mode = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    @(negedge clk);
+    #1 test_mode = 0;
+    #1 link_running = 1;
+  endtask
+
+  // TALL PEAKS AND A COUNTER CLEAR (after the peaks run)
+  // One pixel of twelve shots on facet 0. Column 0 lands on elevation 2 of bank 2 unshifted and carries two
+  // windows of three bins, the lower one first, so that it is the early maximum when the higher one takes the
+  // lead and becomes the second peak from there: 576 counts in the first window and 792 in the second, past
+  // 512. Column 1 is invalid and columns 2 and 3 carry noise. DROP_INVALID is cleared by the last register
+  // write before the pixel, and must count every invalid event after it, however long that write's address
+  // stays on the register file's inputs.
+  localparam int TALL_SHOTS = 12;
+
+  task automatic phase_tall_peaks();
+    int low_bin = 20 + $urandom % 180;
+    int high_bin = 260 + $urandom % 240;
+    bit [15:0] events[$];
+    phase_watchdog("tall peaks", 200.0);
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 1, TALL_SHOTS);
+    reg_write(TABLE_ADDR, 0);
+    reg_write(TABLE_DATA, entry(1, 2, 0));
+    reg_write(TABLE_DATA, entry(0, 9, 0));
+    reg_write(TABLE_DATA, entry(1, 6, 3));
+    reg_write(TABLE_DATA, entry(1, 17, -5));
+    reg_write(DROP_INVALID, 16'hFFFF);
+    model.events_sent -= model.drop_invalid;
+    model.drop_invalid = 0;
+    clocks(30);
+    $display("%0d ns pixel of %0d shots, windows at bins %0d and %0d", $time, TALL_SHOTS, low_bin, high_bin);
+    for (int shot = 0; shot < TALL_SHOTS; shot++) begin
+      events.delete();
+      for (int bin = 0; bin < 3; bin++) begin
+        add_events(events, 0, low_bin + bin, 16);
+        add_events(events, 0, high_bin + bin, 22);
+      end
+      repeat (5) events.push_back(event_word(1, $urandom % 512));
+      repeat (4) events.push_back(event_word(2 + $urandom % 2, 10 + $urandom % 490));
+      events.shuffle();
+      link_shot_events(shot == 0, 0, events, 300);
+    end
+    // the shot after the pixel's last closes it and opens none
+    link_strobe(0, 0, 300);
+    wait_idle(12000);
+    check_counters();
+  endtask
+
+  // EVENTS IN TEST MODE (after the tall peaks)
+  // The link domain must run from clk in test mode. link_clk is stopped, and the events of a few beats are
+  // driven from clk onto the invalid column 1, where DROP_INVALID must count them. The SPI frame logic runs
+  // from clk as well in test mode and may take one frame of zeros, a write to the ID register, which ignores it.
+  task automatic phase_test_mode_events(int beats);
+    phase_watchdog("events in test mode", 50.0);
+    enter_test_mode();
+    for (int beat = 0; beat < beats; beat++) begin
+      @(posedge clk);
+      #2 drive_beat(0, 0, 0, 1, event_word(1, $urandom % 512), 1, event_word(1, $urandom % 512));
+    end
+    @(posedge clk);
+    #2 drive_beat(0, 0, 0, 0, 0, 0, 0);
+    clocks(20);
+    leave_test_mode();
+    clocks(30);
+    $display("%0d ns %0d invalid events sent in test mode", $time, 2 * beats);
+    check_counters();
+  endtask
+
+  // TRAFFIC FOR THE TABLE PHASES
+  // Shots of PIXEL_SHOTS run back to back on one facet. A facet strobe is asked for and goes out with the next
+  // shot. Columns in phase_held are left out of the events, so that no event meets a write of its entry.
+  localparam int PIXEL_SHOTS = 8;
+
+  bit        phase_traffic_on = 0;
+  bit        phase_events_on = 1;
+  bit        phase_strobe_pending = 0;
+  int        phase_strobe_facet = 0;
+  int        phase_facet = 0;
+  int        phase_facet_shots = 0;
+  int        phase_shots = 0;
+  bit [31:0] phase_held = 0;
+  event      phase_shot_begin;
+
+  // Target echo on every column that is not held, near a bin of its own, with noise.
+  function automatic void echo_events(ref bit [15:0] events[$]);
+    int column;
+    for (column = 0; column < 32; column++)
+      if (!phase_held[column])
+        repeat (2) events.push_back(event_word(column, 40 + column * 13 + $urandom % 3));
+    repeat (16) begin
+      do column = $urandom % 32; while (phase_held[column]);
+      events.push_back(event_word(column, $urandom % 512));
+    end
+    events.shuffle();
+  endfunction
+
+  task automatic phase_traffic();
+    bit [15:0] events[$];
+    bit strobe;
+    while (phase_traffic_on) begin
+      strobe = phase_strobe_pending;
+      phase_strobe_pending = 0;
+      if (strobe) begin
+        phase_facet = phase_strobe_facet;
+        phase_facet_shots = 0;
+      end
+      phase_facet_shots++;
+      events.delete();
+      if (phase_events_on) echo_events(events);
+      -> phase_shot_begin;
+      link_shot_events(strobe, phase_facet, events, 300);
+      phase_shots++;
+    end
+  endtask
+
+  task automatic wait_shots(int count);
+    repeat (count) @(phase_shot_begin);
+  endtask
+
+  // Returns as the last shot of a pixel begins.
+  task automatic wait_pixel_end();
+    do @(phase_shot_begin); while (phase_facet_shots % PIXEL_SHOTS != 0);
+  endtask
+
+  // A strobe comes only after a whole pixel, because a short pixel would close while the one before it still
+  // drains, and be lost.
+  task automatic next_facet(int facet);
+    wait_pixel_end();
+    phase_strobe_facet = facet;
+    phase_strobe_pending = 1;
+    wait_shots(1);
+  endtask
+
+  // The shot under way when the events stop has sent its events long before the next one begins.
+  task automatic quiet_write(int address, bit [15:0] data);
+    phase_events_on = 0;
+    wait_shots(1);
+    reg_write(address, data);
+    clocks(30);
+    phase_events_on = 1;
+  endtask
+
+  // A changed entry: the elevation moves by 13 and the offset by 7.
+  function automatic bit [15:0] moved_entry(bit [15:0] value);
+    return entry(1, (value[14:10] + 13) % 32, $signed(value[9:0]) + 7);
+  endfunction
+
+  // A datapath reset with the link and the port idle empties the facet caches and loses nothing.
+  task automatic empty_caches();
+    reg_write(CONTROL, 2);
+    model.block(1);
+    reg_write(CONTROL, 0);
+    wait_clear();
+    model.block(0);
+    model.resync = 0;
+    clocks(30);
+  endtask
+
+  // A facet that skips every shot closes the last pixel and opens none.
+  task automatic close_last_pixel(int facet);
+    reg_write(FACET_SHAPE + facet, {8'd1, 8'd255});
+    link_strobe(1, facet, 300);
+  endtask
+
+  // SINGLE WRITES INTO FULL CACHES (after the retport run)
+  // One facet, so that both caches hold facet 0 and every facet strobe swaps them. The phase's first facet
+  // strobe and its first events arrive with test_mode high and link_clk stopped, so the link side can take them
+  // only through the test clock multiplexer; the window stays under 31 clk cycles, since the SPI frame logic
+  // runs on clk in test mode with its chip select reset off. Then every column of one address parity gets a
+  // changed entry, with TABLE_ADDR written at the start of each run of adjacent columns, and the same for the
+  // other parity. Two columns one address bit apart have opposite parities, so a line select that ignores an
+  // address bit loads a line of the other parity, whose events then show the wrong entry. Each pass is seen
+  // first in the current cache, then in the other one after the strobe's swap.
+  localparam int TEST_BEATS = 16;
+
+  function automatic bit [15:0] first_entry(int column);
+    return entry(1, (column + 5) % 32, -4);
+  endfunction
+
+  task automatic write_pass(bit parity);
+    bit [31:0] columns = 0;
+    for (int column = 0; column < 32; column++) columns[column] = (^column[4:0]) == parity;
+    phase_held = columns;
+    wait_shots(1);
+    for (int column = 0; column < 32; column++)
+      if (columns[column]) begin
+        if (column == 0 || !columns[column - 1]) reg_write(TABLE_ADDR, column);
+        reg_write(TABLE_DATA, moved_entry(model.table_entry[column]));
+      end
+    clocks(30);
+    phase_held = 0;
+  endtask
+
+  task automatic test_mode_facet();
+    bit [15:0] events[$];
+    int index = 0;
+    bit a_valid, b_valid;
+    bit [15:0] a_data, b_data;
+    echo_events(events);
+    enter_test_mode();
+    for (int beat = 0; beat < TEST_BEATS; beat++) begin
+      a_valid = 0;
+      b_valid = 0;
+      if (beat > 0 && index < events.size()) begin
+        a_valid = 1;
+        a_data = events[index++];
+      end
+      if (index < events.size()) begin
+        b_valid = 1;
+        b_data = events[index++];
+      end
+      @(posedge clk);
+      #2 drive_beat(beat == 0, 0, beat == 0, a_valid, a_data, b_valid, b_data);
+    end
+    @(posedge clk);
+    #2 drive_beat(0, 0, 0, 0, 0, 0, 0);
+    clocks(2);
+    leave_test_mode();
+    // the rest of the shot on link_clk
+    while (index < events.size()) begin
+      a_valid = 1;
+      a_data = events[index++];
+      b_valid = index < events.size();
+      if (b_valid) b_data = events[index++];
+      link_beat(0, 0, 0, a_valid, a_data, b_valid, b_data);
+    end
+    link_idle(300 - TEST_BEATS - 1);
+  endtask
+
+  task automatic phase_cache_lines();
+    int headers_before = model.headers;
+    phase_watchdog("single writes into full caches", 400.0);
+    ready_mode = 0;
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 255, PIXEL_SHOTS);
+    reg_write(TABLE_ADDR, 0);
+    for (int column = 0; column < 32; column++) reg_write(TABLE_DATA, first_entry(column));
+    reg_write(TABLE_CTRL, 1);
+    clocks(30);
+
+    test_mode_facet();
+    phase_facet = 0;
+    phase_facet_shots = 1;
+    phase_traffic_on = 1;
+    fork
+      phase_traffic();
+      begin
+        wait_shots(3);
+        write_pass(0);
+        wait_shots(2);
+        next_facet(0);
+        wait_shots(3);
+        write_pass(1);
+        wait_shots(2);
+        next_facet(0);
+        wait_pixel_end();
+        phase_traffic_on = 0;
+      end
+    join
+    close_last_pixel(0);
+    wait_idle(12000);
+    check_counters();
+    if (model.headers == headers_before) fail("no pixel returned in the cache phase");
+  endtask
+
+  // TABLE REWRITE UNDER TRAFFIC (after the spi run)
+  // Three facets of 8-shot pixels, with events on every column. First facets 0 and 1 and part of 2 are
+  // rewritten in one facet while the events go on and are dropped for the table until TABLE_LOADED is set
+  // again. Then single writes land at a facet strobe, from before the cache swap to the end of the next facet's
+  // cache load, each on the facet that the strobe makes current or on the one whose cache it starts to load.
+  localparam int REWRITE_FACETS = 3;
+  real rewrite_leads[10] = '{-6.0, -1.5, 2.5, 4.5, 7.5, 11.5, 16.5, 22.5, 30.5, 40.5};
+
+  function automatic bit [15:0] old_entry(int facet, int column);
+    return entry(1, (column + 5 * facet) % 32, 4 * facet - 4);
+  endfunction
+
+  // Another elevation and offset, a few columns invalid or pushed out of range.
+  function automatic bit [15:0] new_entry(int facet, int column);
+    if (column % 11 == 7) return entry(0, column, 0);
+    if (column % 13 == 3) return entry(1, 31 - column, -300);
+    return entry(1, (31 - column + 3 * facet) % 32, 9 - 2 * facet);
+  endfunction
+
+  task automatic write_facet(int facet, int first, int count, bit rewrite);
+    reg_write(TABLE_ADDR, facet * 32 + first);
+    for (int column = first; column < first + count; column++)
+      reg_write(TABLE_DATA, rewrite ? new_entry(facet, column) : old_entry(facet, column));
+  endtask
+
+  // A table write whose 32nd sclk edge comes lead clk cycles after the next facet strobe reaches the pins.
+  task automatic write_at_strobe(int facet, int address, bit [15:0] value, real lead);
+    reg_write(TABLE_ADDR, address);
+    wait_pixel_end();
+    phase_strobe_facet = facet;
+    phase_strobe_pending = 1;
+    #(301 * link_period_ns - 1260.0 + lead * period_ns);
+    reg_write(TABLE_DATA, value);
+  endtask
+
+  task automatic phase_table_rewrite();
+    int strobe_to, target, column;
+    phase_watchdog("table rewrite under traffic", 1000.0);
+    ready_mode = 0;
+    reg_write(FACETS, REWRITE_FACETS);
+    for (int facet = 0; facet < REWRITE_FACETS; facet++) begin
+      set_facet(facet, 0, 255, PIXEL_SHOTS);
+      write_facet(facet, 0, 32, 0);
+    end
+    reg_write(TABLE_CTRL, 1);
+    // so that only the rewrites below need a write to reach a cache
+    empty_caches();
+
+    phase_strobe_facet = 0;
+    phase_strobe_pending = 1;
+    phase_traffic_on = 1;
+    fork
+      phase_traffic();
+      begin
+        // old table in use
+        next_facet(1);
+        next_facet(2);
+        next_facet(0);
+        wait_shots(3);
+
+        // whole rewrite in one facet
+        $display("%0d ns rewrite of facets 0 and 1 in facet %0d, shot %0d", $time, phase_facet, phase_shots);
+        quiet_write(TABLE_CTRL, 0);
+        write_facet(0, 0, 32, 1);
+        write_facet(1, 0, 32, 1);
+        write_facet(2, 0, 8, 1);
+        quiet_write(TABLE_CTRL, 1);
+        wait_shots(PIXEL_SHOTS);
+        next_facet(1);
+        next_facet(2);
+        next_facet(0);
+
+        // single writes at a facet strobe; TABLE_LOADED is set again within that facet, so the next strobe
+        // brings the written line into use before the cache can drop it
+        foreach (rewrite_leads[round]) begin
+          strobe_to = (phase_facet + 1) % REWRITE_FACETS;
+          target = round % 2 ? (strobe_to + 1) % REWRITE_FACETS : strobe_to;
+          column = (7 * round + 3) % 32;
+          $display("%0d ns write of facet %0d column %0d at %0.1f cycles from the strobe to facet %0d",
+                   $time, target, column, rewrite_leads[round], strobe_to);
+          quiet_write(TABLE_CTRL, 0);
+          write_at_strobe(strobe_to, target * 32 + column, moved_entry(model.table_entry[target * 32 + column]),
+                          rewrite_leads[round]);
+          wait_shots(1);
+          quiet_write(TABLE_CTRL, 1);
+          wait_shots(3);
+        end
+        next_facet((phase_facet + 1) % REWRITE_FACETS);
+        next_facet((phase_facet + 1) % REWRITE_FACETS);
+        wait_pixel_end();
+        phase_traffic_on = 0;
+      end
+    join
+    close_last_pixel((phase_facet + 1) % REWRITE_FACETS);
+    wait_idle(12000);
+    check_counters();
+  endtask
+
   initial begin
     #1;
     void'($urandom(seed));
@@ -1420,10 +1826,20 @@ module hummock_tb;
       "workload": test_workload();
       "worst":    test_worst();
       "pixels":   test_pixels();
-      "peaks":    test_peaks();
+      "peaks": begin
+        test_peaks();
+        phase_tall_peaks();
+        phase_test_mode_events(10);
+      end
       "saturate": test_saturate();
-      "retport":  test_retport();
-      "spi":      test_spi();
+      "retport": begin
+        test_retport();
+        phase_cache_lines();
+      end
+      "spi": begin
+        test_spi();
+        phase_table_rewrite();
+      end
       "bist":     test_bist();
       "resets":   test_resets();
       "powerup":  test_powerup();
