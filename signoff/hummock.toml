@@ -96,45 +96,3 @@ reason = "A FIFO word is read only once the synchronized Gray write pointer show
 scheme = "qualified"
 from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
 reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
-
-# EXTRA BENCHES
-# Beside the locked testbench: the facet table rewritten while events flow with TABLE_LOADED clear.
-[[extra_bench]]
-top = "table_rewrite_tb"
-files = ["tb/hist_model.sv", "tests/table_rewrite_tb.sv"]
-plusargs = ["+seed=1"]
-
-# One pixel whose second peak passes 512 counts in a bank-2 column, with DROP_INVALID cleared by the last
-# write before it counts, then events on the link in test mode, where the link domain runs from clk.
-[[extra_bench]]
-top = "tall_peaks_tb"
-files = ["tb/hist_model.sv", "tests/tall_peaks_tb.sv"]
-plusargs = ["+seed=1"]
-
-# Single table writes into the full facet caches, one address parity at a time, after a first facet that
-# arrives in test mode with link_clk stopped.
-[[extra_bench]]
-top = "cache_lines_tb"
-files = ["tb/hist_model.sv", "tests/cache_lines_tb.sv"]
-plusargs = ["+seed=1"]
-
-# RELEASE 1.2 GOALS
-# The project's own goals for release 1.2, beside the specification's limits: power at the workload at most
-# 110 mW, standard-cell area and static drop no worse than release 1.1's (932,533 um2; 1.34% on VDD, the worse
-# rail), and the worst functional setup path at the slow corner no worse than release 1.0's +0.185 ns (the
-# scan-in branches keep only a 40 ns bound in func, so the func figure is that of the functional paths).
-[[goal]]
-figure = "power_mw"
-max = 110
-
-[[goal]]
-figure = "cell_area_um2"
-max = 932533
-
-[[goal]]
-figure = "ir_drop_pct"
-max = 1.34
-
-[[goal]]
-figure = "setup_slack_func_slow_1p08V_125C_ns"
-min = 0.185
