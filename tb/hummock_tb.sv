@@ -1819,6 +1819,207 @@ module hummock_tb;
     check_counters();
   endtask
 
+
+  // PIXEL BOUNDARY UNDER BACK-PRESSURE (after the powerup run)
+  // Two pixels of eight short shots on facet 0, with a few events of its own in every shot. The last shot of each
+  // pixel is a burst on distinct words of one bank, faster than the bank retires them, and the next shot strobe
+  // follows it at once with events on both lanes. The crossbar holds off the shot sequencer just as it must send
+  // the close and those events as two beats. The first strobe opens pixel 1 and the second opens none, so its
+  // events are tail drops. The short shots leave the pixels no time to drain, so there is no third pixel.
+  localparam int BACKLOG_SPACING = 60;
+
+  task automatic backlog_shot(int shot, bit facet);
+    bit [15:0] events[$];
+    add_events(events, shot % 4, 100 + 10 * shot, 3);
+    link_shot_events(facet, 0, events, BACKLOG_SPACING);
+  endtask
+
+  task automatic phase_boundary_backlog();
+    bit [15:0] events[$];
+    phase_watchdog("pixel boundary under back-pressure", 100.0);
+    in_spec = 0;
+    ready_mode = 0;
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 2, PIXEL_SHOTS);
+    load_table(0, 0, 4);
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+
+    backlog_shot(0, 1);
+    for (int pixel = 0; pixel < 2; pixel++) begin
+      for (int shot = 1; shot < PIXEL_SHOTS - 1; shot++) backlog_shot(shot, 0);
+      events.delete();
+      for (int word = 0; word < 40 + 2 * pixel; word++) events.push_back(event_word(pixel, 4 * word));
+      link_shot_events(0, 0, events, 0);
+      backlog_shot(0, 0);
+    end
+    wait_idle(12000);
+
+    // The shots come faster than the sensor may fire, so their shot time is kept out of the figures and cleared.
+    check_counters();
+    reg_write(PERF_SHOT_MAX, 0);
+    in_spec = 1;
+  endtask
+
+  // MERGES PAST THE COUNT MAXIMUM (after the boundary under back-pressure)
+  // The pixel boundary on one word of the worst run, here on bank 2. Two words of the old pixel go ahead, then the
+  // strobe brings a run of beats with both lanes on one bin of the new pixel. The close token holds the new
+  // pixel's entry in the queue while it fills, so the entry leaves with a bin count near the maximum, and the beat
+  // that meets the operation open for merging must go to a later one.
+  localparam int MERGE_BEATS = 14;
+
+  function automatic bit [15:0] merge_event(int word, int position);
+    return event_word(2, 4 * (24 + word) + position);
+  endfunction
+
+  task automatic phase_merge_maximum();
+    int position = $urandom % 4;
+    phase_watchdog("merges past the count maximum", 100.0);
+    ready_mode = 0;
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 2, PIXEL_SHOTS);
+    load_table(0, 2, 1);
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+    $display("%0d ns %0d beats on bin %0d of a word in bank 2", $time, MERGE_BEATS, position);
+
+    link_strobe(1, 0, BACKLOG_SPACING);
+    repeat (PIXEL_SHOTS - 2) link_strobe(0, 0, BACKLOG_SPACING);
+    link_beat(0, 0, 1, 0, 0, 1, merge_event(4, position));
+    link_beat(0, 0, 0, 1, merge_event(0, position), 1, merge_event(3, position));
+    link_beat(0, 0, 1, 1, merge_event(0, position), 1, merge_event(0, position));
+    repeat (MERGE_BEATS - 1) link_beat(0, 0, 0, 1, merge_event(0, position), 1, merge_event(0, position));
+    link_idle(300 - MERGE_BEATS - 2);
+    // empty shots past the last pixel close it and open none
+    repeat (PIXEL_SHOTS) link_strobe(0, 0, BACKLOG_SPACING);
+    wait_idle(12000);
+    check_counters();
+  endtask
+
+  // DRAIN TIME (after the merges)
+  // One pixel of two shots on facet 0, closed early by a facet that skips every shot. A drain reads each of the
+  // 1,024 words of a bank buffer and writes it back as zero in the next cycle, so PERF_DRAIN_MAX must show at
+  // least 2,048 cycles. Column 0 maps to elevation 31 with three counts at bin 100 and one at bin 300, so the
+  // pixel's last return has a second peak sum of 1 and ends in the byte 8'h08.
+  task automatic phase_drain_time();
+    bit [15:0] events[$];
+    bit [15:0] value;
+    phase_watchdog("drain time", 100.0);
+    ready_mode = 0;
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 1, 8);
+    reg_write(TABLE_ADDR, 0);
+    reg_write(TABLE_DATA, entry(1, 31, 0));
+    reg_write(TABLE_CTRL, 1);
+    reg_write(PERF_DRAIN, 0);
+    settle_write();
+
+    add_events(events, 0, 100, 3);
+    add_events(events, 0, 300, 1);
+    link_shot_events(1, 0, events, 300);
+    link_strobe(0, 0, 300);
+    close_last_pixel(0);
+    wait_idle();
+    check_counters();
+    reg_read(PERF_DRAIN, value);
+    if (value < 2048) fail($sformatf("PERF_DRAIN_MAX %0d after one drain", value));
+  endtask
+
+  // RETURN PINS THROUGH RST_N (after the drain time)
+  // The port is idle and the last byte sent was 8'h08. rst_n must clear ret_data, ret_valid and ret_last, and
+  // they must stay low after the release while there is nothing to send.
+  task automatic phase_reset_pins();
+    phase_watchdog("return pins through rst_n", 50.0);
+    rst_n = 0;
+    #(8 * link_period_ns + 0.01);
+    if (ret_data !== 8'h00 || ret_valid !== 1'b0 || ret_last !== 1'b0)
+      fail($sformatf("ret_data %02h ret_valid %b ret_last %b during rst_n", ret_data, ret_valid, ret_last));
+    rst_n = 1;
+    model.hard_reset();
+    clocks(4);
+    if (ret_data !== 8'h00 || ret_valid !== 1'b0 || ret_last !== 1'b0)
+      fail($sformatf("ret_data %02h ret_valid %b ret_last %b after rst_n", ret_data, ret_valid, ret_last));
+    reg_expect(ID, 16'h4853, "ID after rst_n");
+    wait_clear();
+    model.block(0);
+    if (ret_data !== 8'h00) fail($sformatf("ret_data %02h once the histograms are cleared", ret_data));
+    check_counters();
+  endtask
+
+  // RESET IN TEST MODE (after the return pins)
+  // With test_mode high every reset comes straight from rst_n. A rst_n pulse inside a short test-mode window,
+  // with scan_en low and the link and SPI idle, must leave the chip as an ordinary rst_n does: registers at
+  // their reset values, both buffers being cleared, then events dropped until the first facet strobe. The
+  // window stays under 31 clk cycles, because the SPI frame logic runs on clk in test mode.
+  task automatic phase_test_mode_reset();
+    bit [15:0] status;
+    bit [15:0] events[$];
+    phase_watchdog("reset in test mode", 120.0);
+    reg_write(FACETS, 3);
+    reg_write(FACET_SHOTS + 2, 19);
+
+    enter_test_mode();
+    @(posedge clk);
+    #2 rst_n = 0;
+    clocks(8);
+    #2 rst_n = 1;
+    model.hard_reset();
+    assembly_count = 0;
+    clocks(6);
+    leave_test_mode();
+
+    reg_read(STATUS, status);
+    if (spi_status[5] || !status[1])
+      fail($sformatf("STATUS %04h status byte %02h just after a reset in test mode", status, spi_status));
+    reg_expect(FACETS, 8, "FACETS after a reset in test mode");
+    reg_expect(FACET_SHOTS + 2, 8, "FACET_SHOTS after a reset in test mode");
+    wait_clear();
+    model.block(0);
+
+    // a shot ahead of the facet strobe, then one pixel
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 1, 8);
+    load_table(0, 0, 8);
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+    for (int s = 0; s < 10; s++) begin
+      events.delete();
+      target_events(events, 40, 8, 3);
+      link_shot_events(s == 1, 0, events, 300);
+    end
+    wait_idle();
+    check_counters();
+  endtask
+
+  // BIST START FLAG (after the resets run)
+  // The run has started no memory test, so BIST_CTRL[8] must read 0. Writes of other registers with bit 0 set
+  // are no start request, neither while the parts run nor while CONTROL holds every part in reset.
+  task automatic phase_bist_start_flag();
+    bit [15:0] status;
+    phase_watchdog("BIST start flag", 80.0);
+    reg_expect(BIST_CTRL, 0, "BIST_CTRL with no start since rst_n");
+    reg_write(BIST_SELECT, 5);
+    reg_write(TABLE_CTRL, 1);
+    reg_write(FACETS, 1);
+    reg_expect(BIST_CTRL, 0, "BIST_CTRL after writes of other registers");
+
+    // every part held
+    reg_write(CONTROL, 7);
+    model.block(1);
+    reg_write(BIST_SELECT, 3);
+    reg_write(FACETS, 1);
+    reg_read(STATUS, status);
+    if (status[5:4] != 0) fail($sformatf("STATUS %04h after writes of other registers with every part held", status));
+    reg_expect(BIST_CTRL, 0, "BIST_CTRL after writes with every part held");
+    reg_expect(BIST_SELECT, 3, "BIST_SELECT");
+    reg_write(CONTROL, 0);
+    wait_clear();
+    model.block(0);
+    model.resync = 0;
+    clocks(30);
+    check_counters();
+  endtask
+
   initial begin
     #1;
     void'($urandom(seed));
@@ -1841,8 +2042,18 @@ module hummock_tb;
         phase_table_rewrite();
       end
       "bist":     test_bist();
-      "resets":   test_resets();
-      "powerup":  test_powerup();
+      "resets": begin
+        test_resets();
+        phase_bist_start_flag();
+      end
+      "powerup": begin
+        test_powerup();
+        phase_boundary_backlog();
+        phase_merge_maximum();
+        phase_drain_time();
+        phase_reset_pins();
+        phase_test_mode_reset();
+      end
       "random":   test_random();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
