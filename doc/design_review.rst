@@ -261,7 +261,7 @@ testbench's ``+test=`` argument.
      - Every gate's enable is the whole load condition of its registers: SPI write, increment,
        auto-increment, clear by BIST or by reset control. ``EVENTS_IN`` counts in nearly every cycle and
        stays on the free clock.
-     - the locked testbench's runs on the RTL (sign-off bench) and on the synthesized and final netlists
+     - the testbench's runs on the RTL (sign-off bench) and on the synthesized and final netlists
        (sign-off gatesim); proof of both netlists against release 1.1's RTL (``make
        equivalence-frozen``). With the auto-increment left out of ``TABLE_ADDR``'s enable, all twelve
        runs fail.
@@ -273,7 +273,7 @@ testbench's ``+test=`` argument.
      - The picker's gates open on the registers' own loads, which follow the read data's valid bit to the
        column hand-off. The BIST collars keep their compare stage on the free clock, so the last compare
        always reaches the fail flags.
-     - the peak checks of every drain in the locked testbench, on the RTL and both netlists; the ``bist``
+     - the peak checks of every drain in the testbench, on the RTL and both netlists; the ``bist``
        run on the final netlist; ``make equivalence-frozen``
    * - R33
      - Fewer cells on the frozen outline fail the floorplan check: removing the hold multiplexers takes
@@ -296,7 +296,7 @@ testbench's ``+test=`` argument.
        facet is corrected with it once ``TABLE_LOADED`` is set.
      - medium
      - A cache line's enable includes a table write to its facet and column.
-     - ``make table-rewrite`` and the sign-off command's extra bench of the same file: a testbench that
-       rewrites the table of the current and the next facet while events flow with ``TABLE_LOADED`` clear
-       and scores every pixel against the model; its self-test fails an RTL copy without the table write. No locked run writes the table with events
-       flowing, though 9 of the 12 fail on a cache that misses the write.
+     - the table rewrite phase of the testbench's ``spi`` run, which rewrites the table of the current and
+       the next facet while events flow with ``TABLE_LOADED`` clear and scores every pixel against the
+       model, on the RTL and both netlists. An RTL copy whose caches miss the table write fails 11 of the
+       12 runs.

@@ -272,6 +272,9 @@ with sums of zero.
 Return port
 ~~~~~~~~~~~
 
+``ret_data``, ``ret_valid`` and ``ret_last`` are low while ``rst_n`` is low and stay low until the first
+byte after it. Between returns ``ret_data`` keeps the last byte sent.
+
 ``ret_data``, ``ret_valid`` and ``ret_last`` change only just after a ``ret_clk`` rising edge. Every
 ``ret_clk`` rising edge at which ``ret_valid`` is high transfers one byte, whatever ``ret_ready``
 shows at that edge. ``ret_ready`` is a permission: the port raises ``ret_valid`` for edge n + 2 only
