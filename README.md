@@ -72,7 +72,7 @@ sign-off bench check of the twelve testbench runs.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL and of the synthesized and placed netlists with release 1.1's RTL, early sign-off, the floorplan, constraint, scan-head, cell count and gated-register self-tests, and the scan, reset, BIST and facet table rewrite simulations |
+| `make test` | what CI runs: lock, design, bench, coverage and mutant checks, synthesis, floorplan and global placement, placed timing in every mode, equivalence of the placed netlist with the RTL and of the synthesized and placed netlists with release 1.1's RTL, early sign-off, the floorplan, constraint, scan-head, cell count and gated-register self-tests, and the scan, reset and BIST simulations |
 | `make model` | the two Murphi models of buffer ownership and the bank pipeline (needs Debian's `rumur`) |
 | `make signoff` | the layout to the filled GDS, the project's own checks on it, the hand-off views, and the whole sign-off run |
 | `make handoff` | the hand-off views from the final database, with their read-back |
@@ -83,7 +83,6 @@ sign-off bench check of the twelve testbench runs.
 | `make check-gated` | the share of the final netlist's registers clocked through a clock gate, by unit, held to at least 0.60 |
 | `make report-repair` | the repair and hold cells by the net they serve (`build/hummock/repair_cells.csv`) |
 | `make report-sram` | the worst setup and hold into and out of the SRAMs, and their clock lead |
-| `make table-rewrite` | the facet table rewritten while events flow on the link, every returned pixel scored against the reference model (`tests/table_rewrite_tb.sv`), and the same run on RTL whose facet caches miss the table write, which must fail (`table-rewrite-selftest`) |
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are
