@@ -140,6 +140,24 @@ produce the figure.
      - 0
      - +0.047
      - not reported; router and its checker clean
-     - mutants (23 of 30 by the locked testbench); SIGNOFF FAIL with --release
+     - mutants (23 of 30 by the testbench alone); SIGNOFF FAIL with --release
      - 880,436
      - 2026-12-24-clock-gating, doc/release-1.2.rst
+   * - CI run (``make test``, 4 threads) from a clean checkout of commit dcc5c3c
+     - global placement; function, equivalence and own checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-24-testbench-release
+   * - release 1.2 release run from a clean checkout of commit dcc5c3c
+     - routed, filled, sealed GDS; hand-off views; all checks with the release bars
+     - +0.297
+     - 0
+     - +0.047
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release (27 of 30 and 19 of 20 by the testbench)
+     - 880,436
+     - 2026-12-24-testbench-release, doc/release-1.2.rst
