@@ -287,6 +287,39 @@ Return FIFO
 The return FIFO holds 128 returns. It is emptied by the port alone, and a return once queued is
 always sent unless the return port is reset.
 
+Return FIFO room (``STATUS`` [7], release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 7 reads 1 while the return FIFO cannot take a whole pixel, and 0 otherwise. It is the
+inverse of the condition that decides, at a drain's start, whether a pixel is sent or counted in
+``PIXELS_LOST_RETURN``:
+
+- 1 while the FIFO has fewer than 33 free entries (a pixel is one header and 32 column returns), or
+  while the return port is in reset (``STATUS`` [2] = 1);
+- 0 while it has 33 free entries or more and the return port is out of reset.
+
+A return takes an entry from the cycle that the FIFO accepts it until the cycle that the serializer
+takes it from the head to send its first byte, so the bit falls again as soon as the receiver has
+taken enough bytes. The value is the one of the ``clk`` cycle in which the read samples the
+register, between the 8th and the 16th rising edge of the frame; the status byte does not carry it.
+
+Around resets and flushes:
+
+- While ``rst_n`` is low, or the core is still leaving reset, a read returns 0 (status byte bit 5).
+  From the first access after that, with the return port out of reset and the FIFO empty, the bit
+  reads 0.
+- While ``CONTROL`` [2] or a running BIST holds the return port in reset, the FIFO is flushed and
+  the bit reads 1, as soon as ``STATUS`` [2] reads 1. While the port finishes a return that it had begun, before it
+  enters reset, the bit follows the free entries as usual.
+- When ``CONTROL`` [2] is cleared, the bit stays 1 for at most two ``clk`` cycles, while the port
+  leaves reset and the FIFO's free count is loaded, then reads 0. So the first read after the write that
+  clears ``CONTROL`` [2] reads 0.
+- A link or datapath reset (``CONTROL`` [0] or [1]) does not flush the return FIFO, and the bit
+  keeps following its free entries.
+
+Release 1.2 reads 0 in bit 7 in every case. Its other ``STATUS`` bits, every other register and the
+SPI status byte are the same in both releases.
+
 SPI
 ---
 
@@ -376,8 +409,9 @@ counter keeps the increments of its own cycle. Counters and every other register
      - R
      -
      - [0] link in reset, [1] datapath in reset or clearing, [2] return port in reset, [3] BIST
-       failed, [4] BIST running, [5] BIST done, [6] ``TABLE_LOADED``, [9:8] buffer 0 state,
-       [11:10] buffer 1 state (0 free, 1 filling, 2 closing, 3 draining)
+       failed, [4] BIST running, [5] BIST done, [6] ``TABLE_LOADED``, [7] return FIFO short of
+       room (release 1.3; 0 in release 1.2), [9:8] buffer 0 state, [11:10] buffer 1 state (0 free,
+       1 filling, 2 closing, 3 draining)
    * - 0x03
      - ``FACETS``
      - RW
