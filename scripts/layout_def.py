@@ -54,3 +54,57 @@ def row_height(rows, sites):
     if len(heights) != 1:
         raise ValueError(f"rows use {len(heights)} site heights")
     return heights.pop()
+
+
+def read_lef_pins(paths):
+    """Returns {macro: {pin: direction}}, with None for a pin that has no DIRECTION."""
+    macros = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) >= 2:
+                macro, pin = words[1], None
+                macros[macro] = {}
+            elif macro is None:
+                continue
+            elif words[0] == "PIN" and len(words) >= 2:
+                pin = words[1]
+                macros[macro][pin] = None
+            elif words[0] == "DIRECTION" and pin and len(words) >= 2:
+                macros[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) >= 2 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) >= 2 and words[1] == macro:
+                macro = pin = None
+    return macros
+
+
+NET_ENTRY = re.compile(r"\s*- (\S+)((?:\s+\(\s*\S+\s+\S+(?:\s+\+\s+SYNTHESIZED)?\s*\))*)\s*(?:\+|$)")
+NET_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)")
+
+
+def read_def_nets(path):
+    """Returns {net: [(component, pin)]} from the NETS section; a port shows as ("PIN", port)."""
+    text = open(path).read()
+    header = re.search(r"^NETS (\d+) ;", text, re.M)
+    if not header:
+        raise ValueError(f"{path}: no NETS section")
+    end = re.compile(r"^END NETS", re.M).search(text, header.end())
+    if not end:
+        raise ValueError(f"{path}: no END NETS")
+
+    # Routing never holds a semicolon, so each net ends at the first one.
+    nets = {}
+    for entry in text[header.end():end.start()].split(";"):
+        if not entry.strip():
+            continue
+        match = NET_ENTRY.match(entry)
+        if not match:
+            raise ValueError(f"{path}: unreadable net '{' '.join(entry.split())[:80]}'")
+        nets[match.group(1)] = NET_CONNECTION.findall(match.group(2))
+    if len(nets) != int(header.group(1)):
+        raise ValueError(f"{path}: {len(nets)} nets read, {header.group(1)} declared")
+    return nets

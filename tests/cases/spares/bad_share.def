@@ -211,4 +211,9 @@ COMPONENTS 206 ;
     - spare_2_0 sg13g2_nand2_1 + PLACED ( 450000 0 ) N ;
     - spare_2_tie0 sg13g2_tielo + PLACED ( 451440 0 ) N ;
 END COMPONENTS
+NETS 3 ;
+    - spare_0_low0 ( spare_0_tie0 L_LO ) ( spare_0_0 A ) ( spare_0_0 B ) + USE SIGNAL ;
+    - spare_1_low0 ( spare_1_tie0 L_LO ) ( spare_1_0 A ) ( spare_1_0 B ) + USE SIGNAL ;
+    - spare_2_low0 ( spare_2_tie0 L_LO ) ( spare_2_0 A ) ( spare_2_0 B ) + USE SIGNAL ;
+END NETS
 END DESIGN
