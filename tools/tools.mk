@@ -98,3 +98,7 @@ sim:
 tools-check:
 	@for tool in $(SYNTHESIS) laypnr eqcheck $(SIMULATOR) signoff verilator python3; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# The final netlist against the RTL, for a layout changed after routing.
+equivalence-final: $(BUILD_DIR)/final.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
+	$(call prove,final,$(BUILD_DIR)/final.v,$(RTL_FILES))
