@@ -9,12 +9,13 @@ include Makefile.flow
 include Makefile.checks
 include Makefile.layout
 include Makefile.handoff
+include Makefile.eco
 
-.PHONY: test function model signoff report-gate-duty
+.PHONY: test function model signoff signoff-1.2 handoff handoff-1.2 report-gate-duty
 
 # CI
 test: tools-check function place report-place equivalence equivalence-frozen early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks
+      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks eco-bench
 
 # FUNCTION
 function:
@@ -25,16 +26,26 @@ model:
 	$(MAKE) -C murphi
 
 # FULL SIGN-OFF
-# The layout is rebuilt to the filled GDS, the project's own checks run on it, the hand-off views are written and
-# read back with the final netlist's simulations, then the sign-off command runs.
+# Release 1.2 is rebuilt to the filled GDS, the project's own checks run on it, the hand-off views are written and
+# read back with the final netlist's simulations, then the sign-off command runs. Release 1.3 is the metal-only
+# ECO on release 1.2's routed database, checked and signed off alike with its own configuration.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the sign-off run's cores
 # apart from the flow's THREADS; the layout comes out the same at any thread count.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest report-ports \
-         report-repair report-sram
-	$(MAKE) handoff
+signoff: signoff-1.2 signoff-1.3
+
+signoff-1.2: finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest \
+             report-ports report-repair report-sram
+	$(MAKE) handoff-1.2
 	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) report-gate-duty
+
+# HAND-OFF
+# The views of release 1.3 by default, and release 1.2's on request.
+handoff: handoff-1.3
+
+handoff-1.2:
+	$(MAKE) handoff-die
 
 # Enable duty and clock edges passed by each clock gate group, from the sign-off run's activity in the power
 # window of the workload.

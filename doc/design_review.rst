@@ -3,7 +3,7 @@ Hummock-HIST design review
 
 The plan was read against the requirements, and concrete cases were worked through it by hand from
 the kit's Liberty and LEF figures. No simulation or layout was run for
-the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, and the review of release 1.2's clock gating plan added R31 to R35. Each row gives the failing case, its
+the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, and the review of release 1.3's metal-only ECO added R36 to R39. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -300,3 +300,44 @@ testbench's ``+test=`` argument.
        the next facet while events flow with ``TABLE_LOADED`` clear and scores every pixel against the
        model, on the RTL and both netlists. An RTL copy whose caches miss the table write fails 11 of the
        12 runs.
+   * - R36
+     - The room condition may not exist as a net. Synthesis keeps register names only, and the room
+       condition is a combinational node with two uses that the mapper can fold. A net taken from the
+       lost-pixel cone carries the drain start and no room, which is 1 for one cycle, so with ``CONTROL`` =
+       0x0004 and no buffer closing, ``STATUS`` would read 0x0004 instead of 0x0084.
+     - medium
+     - The ECO builds the bit from named registers: the eight ``free`` flops of the return FIFO and the two
+       state flops of the serializer, whose HOLD state is the return port in reset. It found 20 spare
+       gates and one spare buffer by query.
+     - sign-off ``equiv`` and ``rtl`` of the ECO's configuration against the resynthesized patched RTL;
+       ``make eco-equivalence``; the patched testbench's reads of ``STATUS`` with the return port held and
+       with ``ret_ready`` low at 33 and at 32 free entries
+   * - R37
+     - An OR into the D input of ``read_data[7]`` without the read request changes the table-read load:
+       ``read_data`` loads the table's read data on a table read with no direct read, and with the held
+       address 0x02 and ``free`` at 0 the ECO would load 1 where the patched RTL loads table bit 7.
+     - medium
+     - The term is ANDed with the read request and the decode of address 0x02, which implies a direct
+       read, before the OR. The clock gate of ``read_data`` and its enable are unchanged.
+     - sign-off ``equiv`` and ``rtl`` of the ECO's configuration; the table read-back of the testbench's
+       ``spi`` run on the patched RTL
+   * - R38
+     - The incremental reroute moves neighbouring nets and clock trunks, and no hold cell can be added.
+       The new nets run up the central channel where the ``clk`` trunk enters, and release 1.2's hold slack
+       is +0.047 ns, so a subtree moved by 50 ps fails hold.
+     - medium
+     - Only the changed nets are routed, in a scratch copy where every other net is a special net with its
+       own shapes, and their wires are spliced into the patched layout. Spares whose pins lie under held
+       Metal2 are passed over.
+     - the ECO stage's net-by-net wiring comparison with release 1.2, clock nets first, and its self-test
+       with a moved clock wire (``make eco-wiring-selftest``); sign-off hold slack at both corners; the
+       clock skew check
+   * - R39
+     - The spare check cannot fail after the ECO: it counted every instance named as a spare, used or not,
+       so it would still report 2.43% and 123 um. The spare groups also hold no MUX2.
+     - low
+     - A spare counts only while every input sits on a net that a tie cell drives. The check lists the
+       spares in use with their places, and the logic is mapped onto NAND2, NOR2, AOI21, OAI21 and
+       inverters, an AOI21 or OAI21 with two inputs joined serving as a NOR2 or NAND2.
+     - ``make check-spares`` on the ECO's layout; the spare check's self-test case ``bad_used_spare``,
+       which holds a used spare
