@@ -235,6 +235,25 @@ these duties.
 A header has bits [63:62] at 2'b10 and a column return 2'b01. A return port reset waits up to 32 ``clk``
 cycles for the return in progress to end, and then lowers ``ret_valid`` even in mid-return.
 
+Receiver falling behind
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3, ``STATUS`` bit 7 reads 1 while the return FIFO has fewer than 33 free entries or the
+return port is in reset, which is exactly when a pixel whose drain starts would be counted in
+``PIXELS_LOST_RETURN`` instead of sent. A pixel needs 33 entries (one header and 32 column returns), and
+the FIFO holds 128, so the bit rises once about three pixels wait in the FIFO. Release 1.2 reads 0 there.
+
+We use the bit as follows.
+
+- A host that polls ``STATUS`` and sees bit 7 set with ``STATUS`` [2] clear knows that the receiver is
+  holding ``ret_ready`` low or taking bytes more slowly than pixels close, before a pixel is lost. It
+  should make the receiver drain, or accept that the next drains may be lost.
+- ``PIXELS_LOST_RETURN`` still counts the pixels lost, so a read of bit 7 alone can miss a short stall
+  between two polls. A host that needs every loss reads the counter too.
+- While the return port is held in reset (``CONTROL`` [2] or a running memory test), the bit reads 1,
+  since no pixel can be sent. It reads 0 again from the first access after the reset is released.
+- The SPI status byte does not carry the bit, so a host must read ``STATUS`` to see it.
+
 SPI
 ---
 
