@@ -299,8 +299,10 @@ inverse of the condition that decides, at a drain's start, whether a pixel is se
 - 0 while it has 33 free entries or more and the return port is out of reset.
 
 A return takes an entry from the cycle that the FIFO accepts it until the cycle that the serializer
-takes it from the head to send its first byte, so the bit falls again as soon as the receiver has
-taken enough bytes. The value is the one of the ``clk`` cycle in which the read samples the
+takes it from the head, so the bit falls again as soon as the receiver has taken enough bytes. The
+serializer takes the next return as it sends the last byte of the one before, whatever ``ret_ready``
+shows, so with ``ret_ready`` held low one return waits in the serializer: k pixels queued behind a
+stalled receiver use 33k - 1 entries. The value is the one of the ``clk`` cycle in which the read samples the
 register, between the 8th and the 16th rising edge of the frame; the status byte does not carry it.
 
 Around resets and flushes:
