@@ -176,34 +176,49 @@ foreach inst $free_spares {
 set free_spares [lmap inst $free_spares { expr {$inst in $shut ? [continue] : $inst} }]
 puts "ECO spares_shut_in [llength $shut] open [llength $free_spares]"
 
-proc take_spare {function point} {
-  lassign $point px py
-  set best ""
-  set best_distance 0
-  foreach inst $::free_spares {
-    set master [[$inst getMaster] getName]
-    set form ""
-    foreach candidate $::forms($function) {
-      if {[lindex $candidate 0] eq $master} { set form $candidate; break }
-    }
-    if {$form eq ""} continue
-    lassign [centre $inst] cx cy
-    set distance [expr {abs($cx - $px) + abs($cy - $py)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [list $inst $form]
-      set best_distance $distance
-    }
+# A gate's inputs may go on in either order where the function allows, and a joined pair of pins counts twice
+# against the driver's fanout limit of 8. The nearest spare that keeps every input net within it is taken.
+set max_fanout 8
+proc net_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
   }
-  if {$best eq ""} { error "ECO: no free spare for $function" }
+  return $count
+}
 
-  # Spares and their tie nets are kept from repair by dont_touch, which also bars the edit.
-  set inst [lindex $best 0]
-  $inst setDoNotTouch 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+proc take_spare {function point inputs} {
+  lassign $point px py
+  set orders [list $inputs]
+  if {$function in {NAND2 NOR2}} { lappend orders [lreverse $inputs] }
+  set candidates {}
+  foreach inst $::free_spares {
+    lassign [centre $inst] cx cy
+    lappend candidates [list $inst [expr {abs($cx - $px) + abs($cy - $py)}]]
   }
-  set ::free_spares [lsearch -all -inline -not -exact $::free_spares [lindex $best 0]]
-  return $best
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    set inst [lindex $candidate 0]
+    set master [[$inst getMaster] getName]
+    foreach form $::forms($function) {
+      if {[lindex $form 0] ne $master} continue
+      foreach order $orders {
+        set fits 1
+        foreach group [lindex $form 1] input $order {
+          if {[net_loads $::signal($input)] + [llength $group] > $::max_fanout} { set fits 0 }
+        }
+        if {!$fits} continue
+
+        # Spares and their tie nets are kept from repair by dont_touch, which also bars the edit.
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
+        set ::free_spares [lsearch -all -inline -not -exact $::free_spares $inst]
+        return [list $inst $form $order]
+      }
+    }
+  }
+  error "ECO: no free spare for $function on $inputs within the fanout limit"
 }
 
 # LOGIC
@@ -237,7 +252,7 @@ set new_nets {}
 set tie_nets {}
 foreach gate $gates {
   lassign $gate output function inputs place
-  lassign [take_spare $function $at($place)] inst form
+  lassign [take_spare $function $at($place) $inputs] inst form inputs
   lassign $form master pins out_pin
   foreach group $pins input $inputs {
     foreach pin $group {
@@ -286,7 +301,8 @@ foreach net $new_nets {
     incr y $ly
   }
   set middle [list [expr {($dx + $x / [llength $far]) / 2}] [expr {($dy + $y / [llength $far]) / 2}]]
-  lassign [take_spare BUF $middle] inst form
+  set signal(repeat) $net
+  lassign [take_spare BUF $middle repeat] inst form
   set name [$net getName]_repeat
   set repeat_net [odb::dbNet_create $block $name]
   foreach iterm $far {
