@@ -529,9 +529,12 @@ def check_scan(report, design):
     for chain in range(PLAN_SCAN_CHAINS):
         start = pad_net(design, pin_net, port_net, f"link_a_data[{chain}]", "p2c")
         end_pad = pad_component(design, port_net, f"ret_data[{chain}]")
-        end_mux = driver_of(design, pin_net.get((end_pad, "c2p")), ("X",)) if end_pad else None
+        end_mux, end_inverted = scan_out_end(design, pin_net, pin_net.get((end_pad, "c2p")))
         if start is None or end_mux is None:
             problems.append(f"chain {chain}: no scan-in or scan-out pad")
+            continue
+        if end_inverted:
+            problems.append(f"chain {chain}: {end_mux} reaches the scan-out pad inverted")
             continue
         length = 0
         net = start
@@ -635,13 +638,29 @@ def pad_net(design, pin_net, port_net, port, pin):
     return pin_net.get((pad, pin)) if pad else None
 
 
-def driver_of(design, net, output_pins):
-    if net is None:
-        return None
-    for component, pin in design.nets[net]:
-        if pin in output_pins and component in design.components:
-            return component
-    return None
+def scan_out_end(design, pin_net, net):
+    """The cell behind the scan-out pad, reached from its c2p net back through buffers, delay cells and inverters,
+    and whether an odd number of inverters stands between them. Hold repair after placement puts delay cells here."""
+    inverted = False
+    visited = set()
+    while net is not None and net not in visited:
+        visited.add(net)
+        sources = [(component, pin) for component, pin in design.nets.get(net, [])
+                   if pin in ("X", "Y") and component in design.components]
+        if not sources:
+            return None, inverted
+        component, pin = sources[0]
+        master = design.components[component][0]
+        if pin == "X" and PASS_THROUGH_MASTER.match(master):
+            net = pin_net.get((component, "A"))
+        elif pin == "Y" and INVERTER_MASTER.match(master):
+            net = pin_net.get((component, "A"))
+            inverted = not inverted
+        elif pin == "X":
+            return component, inverted
+        else:
+            return None, inverted
+    return None, inverted
 
 
 def scan_targets(design, pin_net, net, scan_flops, end_mux):
