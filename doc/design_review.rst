@@ -307,8 +307,8 @@ testbench's ``+test=`` argument.
        0x0004 and no buffer closing, ``STATUS`` would read 0x0004 instead of 0x0084.
      - medium
      - The ECO builds the bit from named registers: the eight ``free`` flops of the return FIFO and the two
-       state flops of the serializer, whose HOLD state is the return port in reset. It found 20 spare
-       gates and one spare buffer by query.
+       state flops of the serializer, whose HOLD state is the return port in reset. It takes 19 spare
+       gates and one spare buffer, found by query.
      - sign-off ``equiv`` and ``rtl`` of the ECO's configuration against the resynthesized patched RTL;
        ``make eco-equivalence``; the patched testbench's reads of ``STATUS`` with the return port held and
        with ``ret_ready`` low at 33 and at 32 free entries
