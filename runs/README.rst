@@ -161,3 +161,41 @@ produce the figure.
      - none; SIGNOFF PASS with --release (27 of 30 and 19 of 20 by the testbench)
      - 880,436
      - 2026-12-24-testbench-release, doc/release-1.2.rst
+   * - release 1.3 ECO on release 1.2's database, first layout, sign-off without the bench checks
+     - metal-only ECO, filled, sealed GDS; sign-off with the patched RTL and release 1.2's testbench
+     - +0.297
+     - 0
+     - +0.047
+     - router and its checker clean
+     - electrical (``state[1]`` at 9 loads); DRC and LVS passed
+     - 880,436
+     - 2026-12-24-status-bit-eco
+   * - CI run (``make test``, 4 threads, machine shared with the record run) from a clean checkout of commit
+       ab7c4e0
+     - global placement; function, equivalence and own checks; the ECO's bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2026-12-24-status-bit-eco
+   * - release 1.3 record run from a clean checkout of commit 9a1d38a
+     - release 1.2 and its metal-only ECO, filled, sealed GDS; hand-off views of both; both sign-off runs
+     - +0.297
+     - 0
+     - +0.047
+     - router and its checker clean; 52 nets rerouted
+     - none; SIGNOFF PASS for release 1.2 and for the ECO
+     - 880,436
+     - 2026-12-24-status-bit-eco, doc/release-1.3.rst
+   * - release 1.3 release run from a clean checkout of commit 8068f31
+     - release 1.2 and its metal-only ECO, filled, sealed GDS; hand-off views of both; all checks with the
+       release bars for both
+     - +0.297
+     - 0
+     - +0.047
+     - router and its checker clean; 52 nets rerouted
+     - none; SIGNOFF PASS with --release for both (27 of 30 and 19 of 20 by the testbench)
+     - 880,436
+     - 2026-12-24-status-bit-eco, doc/release-1.3.rst
