@@ -17,12 +17,7 @@ of ``read_data[7]`` in front of its old driver. That takes 19 gates (six NOR2, s
 OAI21, three inverters) and one buffer that repeats the ``ninr`` net halfway over its 414 um.
 
 The first connection took the spares nearest to the registers. The changed-net route then stopped before
-its first pass:
-
-::
-
-    [ERROR DRT-0073] No access point for spare_67_5/Y (sg13g2_o21ai_1).
-
+its first pass, because the router found no access point on the output pin of spare_67_5, an OAI21.
 With every other net held, the Metal2 of a held net ran over that spare's output, so no Via1 could land on
 it. The connection now passes over a spare whose pins have no grid point with room for a Via1 landing at
 Metal2 spacing from another net's Metal2. That test shuts in 60 of the 1,120 spares, spare_67_5 among
