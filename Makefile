@@ -9,43 +9,45 @@ include Makefile.flow
 include Makefile.checks
 include Makefile.layout
 include Makefile.handoff
-include Makefile.eco
 
-.PHONY: test function model signoff signoff-1.2 handoff handoff-1.2 report-gate-duty
+.PHONY: test function bench-111 model signoff report-gate-duty
 
 # CI
-test: tools-check function place report-place equivalence equivalence-frozen early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks eco-bench
+test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
+      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks bench-111
 
 # FUNCTION
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# The 111 MHz grade's description and bench: clk at 9.0 ns, link_clk at the sensor's 10 ns.
+CONFIG_111 := signoff/hummock_111.toml
+GRADE_111_DESIGN = build/grade_111/design.json
+
+$(GRADE_111_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py design.json 111 > $@.new && mv $@.new $@
+
+bench-111: $(GRADE_111_DESIGN)
+	signoff run $(CONFIG_111) --only lock,design,bench --out build/signoff/bench_111 -j $(THREADS)
 
 # PROTOCOL MODELS
 model:
 	$(MAKE) -C murphi
 
 # FULL SIGN-OFF
-# Release 1.2 is rebuilt to the filled GDS, the project's own checks run on it, the hand-off views are written and
-# read back with the final netlist's simulations, then the sign-off command runs. Release 1.3 is the metal-only
-# ECO on release 1.2's routed database, checked and signed off alike with its own configuration.
+# The layout is built to the filled GDS, the project's own checks run on it, the hand-off views are written and
+# read back with the final netlist's simulations, then the sign-off command judges the one layout under each
+# grade's configuration: the specification's limits at 100 MHz, and the 111 MHz grade's.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the sign-off run's cores
 # apart from the flow's THREADS; the layout comes out the same at any thread count.
 SIGNOFF_JOBS ?= $(THREADS)
-signoff: signoff-1.2 signoff-1.3
-
-signoff-1.2: finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest \
-             report-ports report-repair report-sram
-	$(MAKE) handoff-1.2
+signoff: $(GRADE_111_DESIGN) finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest \
+         report-ports report-repair report-sram
+	$(MAKE) handoff
 	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run $(CONFIG_111) --out build/signoff/hummock_111 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) report-gate-duty
-
-# HAND-OFF
-# The views of release 1.3 by default, and release 1.2's on request.
-handoff: handoff-1.3
-
-handoff-1.2:
-	$(MAKE) handoff-die
 
 # Enable duty and clock edges passed by each clock gate group, from the sign-off run's activity in the power
 # window of the workload.

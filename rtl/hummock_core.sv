@@ -331,6 +331,7 @@ module hummock_core
     .ret_reset         (ret_reset),
     .clearing          (clearing),
     .ret_in_reset      (ret_in_reset),
+    .ret_free          (ret_free),
     .buffer_state      (buffer_state),
     .facets            (facets),
     .table_loaded      (table_loaded),

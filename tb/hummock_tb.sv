@@ -209,6 +209,7 @@ module hummock_tb;
   task automatic spi_frame(bit read, int address, bit [15:0] data, int edges = 32);
     bit [31:0] frame = {read, 7'(address), 8'($urandom), read ? 16'($urandom) : data};
     bit [31:0] seen = 0;
+    longint sample_from = 0, sample_to = 0;
     spi_mosi = frame[31];
     spi_cs_n = 0;
     #(SCLK_NS / 2);
@@ -216,6 +217,8 @@ module hummock_tb;
       if (edges == 32 && $isunknown(spi_miso)) fail($sformatf("spi_miso unknown at edge %0d of a frame", i + 1));
       seen = {seen[30:0], spi_miso};
       spi_sclk = 1;
+      if (i == 7) sample_from = cycle;
+      if (i == 15) sample_to = cycle;
       #(SCLK_NS / 2);
       spi_sclk = 0;
       if (i < 31) spi_mosi = frame[30-i];
@@ -232,6 +235,7 @@ module hummock_tb;
         fail($sformatf("SPI status byte %02h of address %02h", spi_status, address));
       if (!read && seen[15:0] !== 16'h0000) fail($sformatf("SPI write to %02h returned data %04h", address, seen[15:0]));
       if (spi_status[5] && seen[15:0] !== 16'h0000) fail($sformatf("SPI access in core reset returned %04h", seen[15:0]));
+      if (read && address == STATUS && !spi_status[5]) model.status_read(sample_from - 2, sample_to + 2, spi_value);
     end
     #(SCLK_NS);
   endtask
@@ -239,6 +243,7 @@ module hummock_tb;
   task automatic reg_write(int address, bit [15:0] data);
     spi_frame(0, address, data);
     if (!spi_status[5]) model.write_register(address, data);
+    if (!spi_status[5] && address == CONTROL) model.control_written(data[2], spi_done_cycle);
   endtask
 
   task automatic reg_read(int address, output bit [15:0] value);
@@ -259,7 +264,7 @@ module hummock_tb;
   endtask
 
   // RETURN PORT RECEIVER
-  int        ready_mode = 0;          // 0 high, 1 random, 2 low
+  int        ready_mode = 0;          // 0 high, 1 random, 2 low, 3 up to ready_bytes
   int        ready_low_percent = 30;
   bit        monitor_on = 0;
   bit        ready_q1 = 1, ready_q2 = 1;
@@ -268,12 +273,16 @@ module hummock_tb;
   longint    last_byte_cycle = 0;
   longint    ret_valid_forbidden_from = -1;  // ret_valid must stay low from this cycle
   longint    ret_valid_forbidden_to = 0;     // to this one, while the port is held
+  longint    ret_bytes = 0;                  // bytes received
+  longint    ready_bytes = 0;
 
   always @(posedge ret_clk) begin
     #1;
     case (ready_mode)
       0: ret_ready = 1;
       1: ret_ready = ($urandom % 100) >= ready_low_percent;
+      // Each of the last two edges' permissions may still bring a byte.
+      3: ret_ready = ret_bytes + ready_q1 + ready_q2 < ready_bytes;
       default: ret_ready = 0;
     endcase
   end
@@ -291,6 +300,8 @@ module hummock_tb;
         last_byte_cycle = cycle;
         assembly = {assembly[55:0], ret_data};
         assembly_count++;
+        ret_bytes++;
+        if (assembly_count == 1) model.return_started(cycle);
         if (ret_last) begin
           if (assembly_count != 8) begin
             fail($sformatf("ret_last with byte %0d of a return", assembly_count));
@@ -314,6 +325,7 @@ module hummock_tb;
   int peak_lost_events = -1;
 
   task automatic finish_run();
+    model.room_finish();
     if (shot_cycles >= 0) $display("FIGURE shot_cycles %0d", shot_cycles);
     if (drain_cycles >= 0) $display("FIGURE drain_cycles %0d", drain_cycles);
     if (peak_lost_events >= 0 && in_spec) $display("FIGURE peak_lost_events %0d", peak_lost_events);
@@ -2020,6 +2032,161 @@ module hummock_tb;
     check_counters();
   endtask
 
+  // RETURN FIFO ROOM (after the single writes into full caches, and after the BIST start flag)
+  // Pixels of one shot on facet 0, each closed by facet 1, which skips every shot, are drained with ret_ready
+  // held low. The serializer takes the first return at once and holds it, so the first pixel leaves 32 returns
+  // in the FIFO and each later one 33. A metered ret_ready then lets whole returns through, one at a time.
+  int room_queued = 0;                // returns in the FIFO
+
+  task automatic room_setup();
+    ready_mode = 2;
+    reg_write(FACETS, 2);
+    set_facet(0, 0, 1, 8);
+    reg_write(FACET_SHAPE + 1, {8'd1, 8'd255});
+    settle_write();
+  endtask
+
+  // One pixel, then a wait until its drain has surely ended.
+  task automatic room_pixel();
+    bit [15:0] events[$];
+    target_events(events, 24, 8, 4);
+    link_shot_events(1, 0, events, 300);
+    link_strobe(1, 1, 10);
+    while (cycle < model.last_drain_end + 40) @(posedge clk);
+  endtask
+
+  task automatic let_returns(int count);
+    ready_bytes = ret_bytes + 8 * count;
+    ready_mode = 3;
+    while (ret_bytes < ready_bytes) @(posedge clk);
+    ready_mode = 2;
+    clocks(20);
+    room_queued -= count;
+  endtask
+
+  task automatic expect_room(string what, output bit [15:0] status);
+    int free = FIFO_RETURNS - room_queued;
+    reg_read(STATUS, status);
+    $display("%0d ns STATUS %04h %s, %0d free entries", $time, status, what, free);
+    if (status[7] !== (free < PIXEL_RETURNS)) fail($sformatf("STATUS %04h %s with %0d free entries", status, what, free));
+  endtask
+
+  task automatic phase_return_room();
+    bit [15:0] status, out_before, lost_before, out_after, lost_after;
+    phase_watchdog("return FIFO room", 400.0);
+    room_setup();
+    room_queued = 0;
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      room_pixel();
+      room_queued += pixel == 0 ? PIXEL_RETURNS - 1 : PIXEL_RETURNS;
+      expect_room($sformatf("after pixel %0d", pixel), status);
+    end
+    let_returns(3);
+    expect_room("with ret_ready low", status);
+
+    // a pixel drained at 33 free entries is queued
+    reg_read(PIXELS_OUT, out_before);
+    reg_read(LOST_RETURN, lost_before);
+    room_pixel();
+    room_queued += PIXEL_RETURNS;
+    expect_room("after a pixel", status);
+    reg_read(PIXELS_OUT, out_after);
+    reg_read(LOST_RETURN, lost_after);
+    if (out_after != out_before + 16'd1 || lost_after != lost_before)
+      fail($sformatf("pixel at 33 free entries: PIXELS_OUT %0d to %0d, PIXELS_LOST_RETURN %0d to %0d",
+                     out_before, out_after, lost_before, lost_after));
+
+    // and one at 32 is lost
+    let_returns(32);
+    expect_room("with ret_ready low", status);
+    room_pixel();
+    expect_room("after a pixel", status);
+    out_before = out_after;
+    lost_before = lost_after;
+    reg_read(PIXELS_OUT, out_after);
+    reg_read(LOST_RETURN, lost_after);
+    if (out_after != out_before || lost_after != lost_before + 16'd1)
+      fail($sformatf("pixel at 32 free entries: PIXELS_OUT %0d to %0d, PIXELS_LOST_RETURN %0d to %0d",
+                     out_before, out_after, lost_before, lost_after));
+    let_returns(1);
+    expect_room("with ret_ready low", status);
+
+    ready_mode = 0;
+    wait_idle();
+    room_queued = 0;
+    expect_room("once the FIFO has drained", status);
+    check_counters();
+
+    // the return port held, then the first access after its release
+    reg_write(CONTROL, 4);
+    reg_read(STATUS, status);
+    if (status[7] !== 1'b1 || status[2] !== 1'b1) fail($sformatf("STATUS %04h with the return port held", status));
+    reg_write(CONTROL, 0);
+    expect_room("first after the return port reset", status);
+    if (status[2] !== 1'b0) fail($sformatf("STATUS %04h just after the return port reset ended", status));
+  endtask
+
+  // A link or datapath reset keeps the returns queued, and a return port reset or rst_n empties the FIFO.
+  // The first access after each reset reads STATUS.
+  task automatic phase_return_resets();
+    bit [15:0] status;
+    phase_watchdog("return FIFO through resets", 400.0);
+    room_setup();
+    room_queued = 0;
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      room_pixel();
+      room_queued += pixel == 0 ? PIXEL_RETURNS - 1 : PIXEL_RETURNS;
+    end
+    let_returns(2);
+    expect_room("with ret_ready low", status);
+
+    reg_write(CONTROL, 1);
+    model.block(1);
+    reg_write(CONTROL, 0);
+    expect_room("first after a link reset", status);
+    if (status[0] !== 1'b0) fail($sformatf("STATUS %04h just after the link reset ended", status));
+    model.block(0);
+
+    reg_write(CONTROL, 2);
+    model.block(1);
+    reg_write(CONTROL, 0);
+    expect_room("first after a datapath reset", status);
+    if (status[0] !== 1'b0 || status[2] !== 1'b0) fail($sformatf("STATUS %04h just after the datapath reset ended", status));
+    wait_clear();
+    model.block(0);
+
+    reg_write(CONTROL, 4);
+    reg_read(STATUS, status);
+    if (status[7] !== 1'b1 || status[2] !== 1'b1) fail($sformatf("STATUS %04h with the return port held", status));
+    reg_write(CONTROL, 0);
+    model.return_reset();
+    room_queued = 0;
+    expect_room("first after a return port reset", status);
+    if (status[2] !== 1'b0) fail($sformatf("STATUS %04h just after the return port reset ended", status));
+
+    for (int pixel = 0; pixel < 3; pixel++) begin
+      room_pixel();
+      room_queued += pixel == 0 ? PIXEL_RETURNS - 1 : PIXEL_RETURNS;
+    end
+    expect_room("before rst_n", status);
+    rst_n = 0;
+    #(8 * link_period_ns + 0.01);
+    rst_n = 1;
+    model.hard_reset();
+    assembly_count = 0;
+    room_queued = 0;
+    clocks(4);
+    expect_room("first after rst_n", status);
+    if (spi_status[5] || status[2] !== 1'b0 || status[1] !== 1'b1)
+      fail($sformatf("STATUS %04h status byte %02h just after rst_n", status, spi_status));
+    wait_clear();
+    model.block(0);
+
+    // rst_n cleared every counter, so the counts hold exactly again
+    exact = 1;
+    check_counters();
+  endtask
+
   initial begin
     #1;
     void'($urandom(seed));
@@ -2036,6 +2203,7 @@ module hummock_tb;
       "retport": begin
         test_retport();
         phase_cache_lines();
+        phase_return_room();
       end
       "spi": begin
         test_spi();
@@ -2045,6 +2213,7 @@ module hummock_tb;
       "resets": begin
         test_resets();
         phase_bist_start_flag();
+        phase_return_resets();
       end
       "powerup": begin
         test_powerup();
@@ -2059,5 +2228,7 @@ module hummock_tb;
     endcase
     finish_run();
   end
+
+  always @(cycle) model.now = cycle;
 
 endmodule

@@ -1,115 +1,0 @@
-# Release 1.3, the metal-only change of release 1.2 that adds STATUS bit 7. The design is the patched RTL and
-# testbench, and the reference netlist is the patched RTL synthesized with release 1.2's settings. Corners,
-# modes, macros, crossings and the power workload are release 1.2's.
-include = "signoff/hummock.limits.toml"
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-# The ECO starts from release 1.2's routed layout and may change only signal wiring on Metal1 to Metal5 and the
-# connections of spare cells.
-[frozen]
-start = "build/hummock/final.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-reason = "A metal-only change keeps the top metals, which carry the power grid and the pad connections, so that their masks are reused; only the signal layers Metal1 to Metal5 and their vias change."
-
-# Power at the workload within 1% of release 1.2's 102.85 mW.
-[[goal]]
-figure = "power_mw"
-min = 101.82
-max = 103.88
-
-[[corner]]
-name = "slow_1p08V_125C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# The layout is built from the flow platform's views, whose technology LEF names its via rules apart from the
-# kit's, and whose bond pad sits on every signal pad.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[timing.macro_pin]]
-name = ["u_pad_ret_*/pad", "u_pad_spi_miso/pad"]
-reason = "The board load of 5 pF lies above the output pads' Liberty limits of 2.1 pF and 1.2 ns, though inside their tables (16 mA pad: 3.4 ns, about 2.1 ns transition at 5 pF)."
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "Lockup latches where a scan chain passes from one clock tree to another, added by the stitching."
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "Scan flops and chain stitching are added by the layout flow after synthesis."
-
-[power]
-workload = "test=workload,seed=1"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "link_a_valid", "link_a_data", "link_b_valid", "link_b_data", "link_shot", "link_facet", "ret_ready", "spi_mosi"]
-modes = ["shift"]
-reason = "In scan test the tester changes the functional inputs only while scan_en is high, when every scan flop takes its scan input, and holds them and rst_n through the capture cycle. The test reset muxes take rst_n straight to the registers' resets. The shift constraints bound these inputs like asynchronous ones, and the scan shift check shifts with them changing at random."
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_link_fifo.rd_gray", "u_core.u_link_fifo.wr_gray", "u_core.u_link_rx.drop_full_a_gray", "u_core.u_link_rx.drop_full_b_gray", "u_core.u_link_rx.drop_reset_a_gray", "u_core.u_link_rx.drop_reset_b_gray", "u_core.u_reg_file.status", "u_core.u_spi.read_seen", "u_core.u_spi.read_toggle", "u_core.u_spi.write_toggle", "u_core.u_clk_rst.dp_accepting", "u_core.u_clk_rst.core_in_reset"]
-reason = "FIFO pointers and per-lane drop counters are Gray-coded and move one bit a cycle; status bits, the core-in-reset flag and the accepting flag are levels; the SPI request and answer toggles change once a frame."
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["bist"]
-reason = "The memory test mode holds the BIST ports selected by case analysis, and the search then meets rst_n on the datapath flops, which stay in reset for the whole test; the reset synchronizers are judged in func."
-
-[[crossing]]
-scheme = "reset"
-modes = ["func", "bist"]
-from = ["rst_n", "u_core.u_clk_rst.link_request", "u_core.u_clk_rst.dp_rst_q", "u_core.u_clk_rst.u_link_rst_sync.stage2"]
-reason = "The chip reset and the registered reset requests of one domain assert the other domains' resets asynchronously and are released through each domain's reset synchronizer. The memory test keeps the functional resets, so it is judged alike."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_link_fifo.g_entry*"]
-reason = "A FIFO word is read only once the synchronized Gray write pointer shows it written."
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.write_addr_hold", "u_core.u_spi.write_data_hold", "u_core.u_spi.read_addr_hold", "u_core.u_spi.answer_data"]
-reason = "Held from before the request or answer toggle until the next frame, and taken only after that toggle has passed its synchronizer."
