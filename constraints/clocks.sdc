@@ -1,9 +1,20 @@
+# SPEED GRADE
+# The grade that reads these constraints sets the core clock's period, here and nowhere else: 10 ns for the
+# specification's 100 MHz grade (the default), 9.0 ns for the 111 MHz grade. Sign-off and the layout flow pass
+# it as the environment variable GRADE. The link clock is the sensor's, 10 ns in both grades.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {set grade $::env(GRADE)} else {set grade 100}
+switch -- $grade {
+  100     {set core_period 10.0}
+  111     {set core_period 9.0}
+  default {error "unknown speed grade '$grade': 100 or 111"}
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
   set period(clk) 40.0
   set period(link_clk) 40.0
 } else {
-  set period(clk) 10.0
+  set period(clk) $core_period
   set period(link_clk) 10.0
 }
 set period(spi_sclk) 40.0

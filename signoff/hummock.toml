@@ -1,3 +1,4 @@
+# The specification's grade: clk at 10 ns.
 include = "signoff/hummock.limits.toml"
 design = "design.json"
 
@@ -58,6 +59,11 @@ reason = "Lockup latches where a scan chain passes from one clock tree to anothe
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops and chain stitching are added by the layout flow after synthesis."
+
+# Power at the workload, a goal of this grade's configuration (the plan, section Release 2.0).
+[[goal]]
+figure = "power_mw"
+max = 106
 
 [power]
 workload = "test=workload,seed=1"
