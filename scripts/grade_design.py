@@ -1,20 +1,16 @@
 #!/usr/bin/env python3
-"""Write the design description of a speed grade from design.json.
-
-The 111 MHz grade is the same design with the core clock `clk` at 9.0 ns. The sensor's link clock stays at
-10 ns, so every bench run is given the link period of its own (+link_period_ns), since the bench is started
-with +period_ns at the core clock's period. Everything else is taken from design.json unchanged.
-"""
 import argparse
 import json
 import sys
 
+# The sensor's link clock stays at 10 ns in every grade, and the bench is started with +period_ns at the
+# core clock's period, so each run gets the link period as its own setting.
 GRADES = {"111": {"clk": 9.0}}
 LINK_PERIOD_NS = 10
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Design description of a speed grade, from design.json.")
     parser.add_argument("design", help="design.json of the specification's grade")
     parser.add_argument("grade", choices=sorted(GRADES))
     args = parser.parse_args()
