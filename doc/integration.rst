@@ -185,7 +185,7 @@ Link
 ----
 
 ``link_clk`` and the link data come from the sensor as a source-synchronous bus at 100 MHz, asynchronous
-to ``clk``. Every link input must change no earlier than 1.0 ns and settle no later than 4.5 ns after the
+to ``clk``, in both speed grades. Every link input must change no earlier than 1.0 ns and settle no later than 4.5 ns after the
 ``link_clk`` rising edge. No event is lost for lack of room while the sensor leaves at least 300 ``clk``
 cycles between shots and sends at most 128 events a shot (the Hummock-HIST interface, section Link).
 
@@ -351,7 +351,7 @@ Memory test
 -----------
 
 The memory test runs on all ten SRAMs at once and takes about 35,850 ``clk`` cycles from its start, or
-359 us at 100 MHz. That is 35 operations on each of 1,024 addresses and a few cycles to enter and leave.
+359 us at 100 MHz and 323 us at 111 MHz. That is 35 operations on each of 1,024 addresses and a few cycles to enter and leave.
 The testbench, polling ``STATUS`` over SPI, sees it done after about 36,036 cycles.
 
 1. Write ``CONTROL`` = 0x0007, so that the link, the datapath and the return port are held in reset.
@@ -492,6 +492,9 @@ as the Hummock-HIST specification, section Power, describes.
    * - static drop, VSS
      - 12.3 mV (1.02%)
      - 10.0 mV (0.83%)
+
+The 111 MHz grade has not been laid out and measured yet. Its goal is 118 mW at this workload, against
+106 mW for the 100 MHz grade, since the dynamic part scales with the core clock.
 
 The specification's limit on static drop is 1.6% per rail at this workload. The drop is computed with
 ideal supplies at the six VDD and six VSS pads and leaves out the pads' own current. IOVDD and IOVSS were

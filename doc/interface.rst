@@ -21,7 +21,7 @@ All signal pins go through the kit's I/O pads. Inputs are sampled on the rising 
    * - ``clk``
      - in
      -
-     - core clock, 100 MHz (25 MHz in scan shift)
+     - core clock, 100 MHz or 111 MHz by speed grade (25 MHz in scan shift)
    * - ``rst_n``
      - in
      - async
@@ -74,7 +74,8 @@ All signal pins go through the kit's I/O pads. Inputs are sampled on the rising 
 Pin timing
 ~~~~~~~~~~
 
-Budgets count at the pins against the interface's clock.
+Budgets count at the pins against the interface's clock. They are the same in ns in both speed
+grades, so the return port's budgets count against ``ret_clk`` at 10 ns or 9.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +103,35 @@ Budgets count at the pins against the interface's clock.
 
 Outputs are specified into 5 pF of board load. Inputs are specified from a driver of the strength
 of the kit's ``sg13g2_buf_4``.
+
+Speed grades
+~~~~~~~~~~~~
+
+Both grades come from the same die, pads and pin-out, so a board built for one takes the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``, ``ret_clk``
+     - ``link_clk``
+     - ``spi_sclk``
+     - power at the workload
+   * - 100 MHz
+     - 10 ns
+     - 10 ns
+     - 40 ns at least
+     - 106 mW at most
+   * - 111 MHz
+     - 9.0 ns
+     - 10 ns
+     - 40 ns at least
+     - 118 mW at most
+
+The workload is the link at two events a cycle on every column while the previous pixel drains.
+Counts given in ``clk`` cycles in this note hold in both grades, so their times scale with the
+period: a shot is retired within 300 cycles and a buffer drained within 2,400 (2.7 us and 21.6 us at
+111 MHz).
 
 Link
 ----
@@ -275,6 +305,8 @@ Return port
 ``ret_data``, ``ret_valid`` and ``ret_last`` are low while ``rst_n`` is low and stay low until the first
 byte after it. Between returns ``ret_data`` keeps the last byte sent.
 
+``ret_clk`` is ``clk`` forwarded, so the port sends at most one byte every 10 ns in the 100 MHz grade
+and every 9.0 ns in the 111 MHz grade, and the receiver samples and drives ``ret_ready`` at that clock.
 ``ret_data``, ``ret_valid`` and ``ret_last`` change only just after a ``ret_clk`` rising edge. Every
 ``ret_clk`` rising edge at which ``ret_valid`` is high transfers one byte, whatever ``ret_ready``
 shows at that edge. ``ret_ready`` is a permission: the port raises ``ret_valid`` for edge n + 2 only
@@ -287,8 +319,8 @@ Return FIFO
 The return FIFO holds 128 returns. It is emptied by the port alone, and a return once queued is
 always sent unless the return port is reset.
 
-Return FIFO room (``STATUS`` [7], release 1.3)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Return FIFO room (``STATUS`` [7])
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``STATUS`` bit 7 reads 1 while the return FIFO cannot take a whole pixel, and 0 otherwise. It is the
 inverse of the condition that decides, at a drain's start, whether a pixel is sent or counted in
@@ -319,8 +351,8 @@ Around resets and flushes:
 - A link or datapath reset (``CONTROL`` [0] or [1]) does not flush the return FIFO, and the bit
   keeps following its free entries.
 
-Release 1.2 reads 0 in bit 7 in every case. Its other ``STATUS`` bits, every other register and the
-SPI status byte are the same in both releases.
+Releases 1.0 to 1.2 read 0 in bit 7 in every case. Their other ``STATUS`` bits, every other register
+and the SPI status byte are the same as in later releases.
 
 SPI
 ---
@@ -560,29 +592,31 @@ Resets
      - after release
    * - ``rst_n`` low
      - everything
-     - 8 cycles of ``clk`` and of ``link_clk`` (80 ns)
+     - 8 periods of ``link_clk`` (80 ns)
      - as after a datapath reset; every register at its reset value
    * - ``CONTROL[0]`` link reset
      - link receiver and link FIFO (both sides)
-     - 64 ``clk`` cycles
+     - 64 periods of ``link_clk`` (640 ns)
      - events are dropped (``DROP_RESET``) until the next facet strobe
    * - ``CONTROL[1]`` datapath reset
      - link FIFO (both sides), facet correction and caches, shot sequencer, queues, banks and
        readout
-     - 64 ``clk`` cycles
+     - 64 periods of ``link_clk`` (640 ns)
      - both buffers are cleared (1,024 cycles), then events are dropped (``DROP_RESET``) until the
        next facet strobe
    * - ``CONTROL[2]`` return port reset
      - return FIFO and serializer
-     - 64 ``clk`` cycles
+     - 64 ``clk`` cycles (640 ns or 576 ns)
      - the next byte sent starts a header
    * - ``spi_cs_n`` high
      - SPI frame logic
      - one ``spi_sclk`` period
      -
 
-Any two SPI writes are at least 32 ``spi_sclk`` periods apart, so a reset bit that one write sets
-and the next clears always meets its minimum length. While a part is in reset the port in front of
+Each minimum length counts periods of the slowest clock whose registers the reset clears. In the
+111 MHz grade ``link_clk`` is the slower clock, and 8 ``clk`` cycles (72 ns) would be only 7.2 link
+periods. Any two SPI writes are at least 32 ``spi_sclk`` periods (1,280 ns) apart, so a reset bit
+that one write sets and the next clears always meets its minimum length. While a part is in reset the port in front of
 it accepts nothing: link events are dropped and counted, ``ret_valid`` stays low, and an SPI access
 while the core is in reset returns a status byte with bit 5 set and changes nothing.
 

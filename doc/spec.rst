@@ -4,8 +4,9 @@ Hummock-HIST specification
 Hummock-HIST is the receive processor of an industrial polygon-mirror lidar. It sits beside a
 32-pixel SPAD line sensor, takes its photon timestamps on a two-lane link, builds a range histogram
 of every output column for each pixel of the scan, and returns the two strongest peaks of every
-column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and 36,514 cells, clocked at
-100 MHz. We lay it out flat as one level named ``hummock``.
+column. It is one die in IHP SG13G2 with 77 pads, ten SRAMs and about 36,500 cells. We lay it out
+flat as one level named ``hummock`` and sell it in two speed grades from the same layout: 100 MHz and
+111 MHz.
 
 What is seen at the pins and in the registers is given in the Hummock-HIST interface. This note is
 the plan behind it: units, memories, clocks, modes, floorplan and the budgets that size them.
@@ -329,7 +330,7 @@ Clocks, resets and modes
      - notes
    * - ``clk``
      - pad ``clk``
-     - 10 ns, 40 ns in shift
+     - 10 ns (100 MHz grade) or 9.0 ns (111 MHz grade), 40 ns in shift
      - core, BIST, return
    * - ``link_clk``
      - pad ``link_clk``
@@ -341,12 +342,12 @@ Clocks, resets and modes
      - asynchronous, runs only during a frame
    * - ``ret_clk``
      - generated on port ``ret_clk`` from ``clk``
-     - 10 ns
+     - as ``clk``
      - forwarded with the return data
 
 The modes are ``func``, ``shift`` and ``bist``, one SDC each over shared files of clocks and
 interfaces. In ``shift`` the test muxes clock every domain from ``clk`` at 25 MHz. In ``bist`` the
-functional interfaces keep their budgets and the SRAMs run from their BIST ports at 100 MHz.
+functional interfaces keep their budgets and the SRAMs run from their BIST ports at the core clock.
 
 ``rst_n`` asserts every domain at once and is released through a synchronizer in each domain. The
 SPI domain's synchronizer releases on the second ``spi_sclk`` edge of the first frame after ``rst_n``
@@ -356,10 +357,58 @@ Either the link or the datapath reset resets both sides of the link FIFO, and ea
 only after it has seen the other's pointer at zero. The effects and minimum lengths of every reset
 are in the Hummock-HIST interface, section Resets.
 
-The ``ret_ready`` round trip leaves no room for a same-edge decision. The pad's 3.4 ns into 5 pF,
+The ``ret_ready`` round trip leaves no room for a same-edge decision at 10 ns. The pad's 3.4 ns into 5 pF,
 the 4.0 ns input delay, the input pad and the margins leave 0.2 to 0.3 ns, while a gate after the pad
 needs 0.5 to 0.7 ns. ``ret_ready`` therefore goes straight into a flop, and it grants the byte two
 edges later.
+
+At 9.0 ns the same round trip is short by about 0.7 ns, because none of the pad, board and receiver
+delays shrinks with the period. The 111 MHz grade will delay the ready register's clock on a branch
+of its own, by an amount sized from the measured window so that setup at the slow corner and hold at
+the fast corner both keep margin. That register is then listed as clocked apart for pin timing, and
+the clock skew check reports it against its own window. The grant rule does not change.
+
+Speed grades
+~~~~~~~~~~~~
+
+The 111 MHz grade is the same die for scanners with a faster mirror. Only ``clk`` changes, and with
+it the forwarded ``ret_clk``. The sensor's ``link_clk`` stays at 10 ns, so the two grades run the
+link crossing at 1:1 and at 10:9. At 10:9 a ``clk`` edge can fall anywhere in a link period and
+every tenth link period holds two ``clk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 100 MHz grade
+     - 111 MHz grade
+   * - ``clk``, ``ret_clk`` in ``func`` and ``bist``
+     - 10 ns
+     - 9.0 ns
+   * - ``link_clk``, ``spi_sclk``, ``shift`` clocks
+     - 10, 40, 40 ns
+     - 10, 40, 40 ns
+   * - OCV, setup and hold uncertainty
+     - 5%, 0.3 ns, 0.05 ns
+     - 5%, 0.3 ns, 0.05 ns
+   * - port budgets
+     - as the interface's Pin timing
+     - the same, in ns
+   * - shot retired, buffer drained
+     - 300 and 2,400 cycles (3.0 and 24 us)
+     - 300 and 2,400 cycles (2.7 and 21.6 us)
+   * - power at the workload
+     - 106 mW at most
+     - 118 mW at most
+
+The bank frame stays at four cycles in both grades. At link peak the sensor sends two events a link
+cycle, which is 1.8 events a core cycle at 111 MHz, and four banks with two increments a frame take
+2.0. Power scales with the core clock: release 1.3 used 102.85 mW at 100 MHz, so about 114.3 mW is
+expected at 111 MHz before any added repair.
+
+One layout is signed off twice, under the specification's limits with ``clk`` at 10 ns and under the
+grade's with ``clk`` at 9.0 ns. Each grade has its own design description, bench clocks and power
+workload, and the constraints take the core period from the grade that reads them.
 
 Clock trees
 ~~~~~~~~~~~
@@ -725,5 +774,7 @@ Sign-off
 
 The sign-off configuration includes the specification's limits: kit, the cell ceiling, clocks and
 port budgets by mode, the IR limit, the signal and supply layers, density, and the throughput goals.
+The 111 MHz grade has a configuration of its own on the same layout, whose limits differ only in the
+``clk`` period, with its own bench clocks and a power goal of 118 mW against 106 mW at 100 MHz.
 The project's own scripts measure what the sign-off command does not: utilization, the keep-out,
 decap cover, spare reach, clock skew and insertion delay, scan chains and the BIST's fault cover.
