@@ -16,7 +16,7 @@ BUILD_DIR ?= build/hummock
 $(BUILD_DIR)/synth.inputs: tools/synth.tcl
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.inputs
-	THREADS=$(THREADS) $(SYNTHESIS) tools/synth.tcl $(BUILD_DIR) $(TOP) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
+	THREADS=$(THREADS) GRADE=$(GRADE) $(SYNTHESIS) tools/synth.tcl $(BUILD_DIR) $(TOP) $(RTL_FILES) > $(LOG_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(LOG_DIR)/synth.log; cat $(BUILD_DIR)/synth.stats
 
