@@ -199,3 +199,13 @@ produce the figure.
      - none; SIGNOFF PASS with --release for both (27 of 30 and 19 of 20 by the testbench)
      - 880,436
      - 2026-12-24-status-bit-eco, doc/release-1.3.rst
+   * - 111 MHz trial of release 1.3's function at commit fe25764, with clk at 9.0 ns and at 10 ns side by
+       side (9.0 ns figure first)
+     - global route, no detailed routing
+     - -0.504 (``ret_ready`` into ``ready_q``); +0.510
+     - -0.504; 0
+     - +0.028; +0.037
+     - 0 over full capacity; 1,565 and 938 edges over the adjusted capacity
+     - -
+     - 854,591; 860,615 (spares included)
+     - 2026-12-24-grade-111-trial
