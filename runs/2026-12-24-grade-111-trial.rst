@@ -553,8 +553,9 @@ The grade check copied ``synth.inputs``, ``synth.v``, ``synth.stats`` and ``synt
 ``build/grade_111`` to a scratch folder and ran ``make synth BUILD_DIR=<scratch> GRADE=111 THREADS=4`` (no
 work), then the same with ``GRADE=100`` (36 s).
 
-Release 1.3's routed layout was rebuilt from its release commit 8068f31 (``make eco-layout``) and timed at
-9.0 ns with ``BUILD_DIR`` at a copy of its ``final.odb``, ``GRADE=111``, ``STAGE=final``,
+Release 1.3's routed database was the one that its ECO stage (``make eco-layout`` of release 1.3's sources)
+had left in this working copy's build folder; we did not compare it with the release run's. Commit 8068f31
+rebuilds it. It was timed at 9.0 ns with ``BUILD_DIR`` at a copy of its ``final.odb``, ``GRADE=111``, ``STAGE=final``,
 ``SDC_FILE=constraints/func.sdc``, ``SCAN_EN_FREE=0``, ``MODE=func`` and ``CORNER`` slow and fast, running
 ``flow/timing.tcl``, ``flow/port_timing.tcl`` and ``flow/sram_paths.tcl`` of this commit with four threads
 (under a minute each). The failing endpoints were listed from the same session's worst path to each
