@@ -55,9 +55,10 @@ endef
 equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
 	$(call prove,place,$(BUILD_DIR)/place.v,$(RTL_FILES))
 
-# The clock-gated netlists against release 1.1's RTL, which had no register clock gates: the synthesized one and
-# the placed, stitched one. That RTL is taken from its commit, which a shallow clone lacks until it is fetched.
-FROZEN_RTL_COMMIT = e9e96e2
+# The netlists against release 1.3's function, the RTL of the commit that made it source: the synthesized one
+# and the placed, stitched one. Timing changes to the RTL must keep that function. The RTL is taken from its
+# commit, which a shallow clone lacks until it is fetched.
+FROZEN_RTL_COMMIT = 5166351
 FROZEN_DIR = $(BUILD_DIR)/frozen_rtl
 equivalence-frozen: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
 	git rev-parse -q --verify $(FROZEN_RTL_COMMIT)^{commit} > /dev/null || git fetch -q --unshallow \
@@ -68,7 +69,7 @@ equivalence-frozen: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml
 	  > $(FROZEN_DIR)/files.txt
 	$(MAKE) -j 2 equivalence-frozen-synth equivalence-frozen-place
 
-# The two proofs against release 1.1's RTL take minutes each, so they run side by side.
+# The two proofs take minutes each, so they run side by side.
 equivalence-frozen-synth:
 	$(call prove,frozen_synth,$(BUILD_DIR)/synth.v,$$(cat $(FROZEN_DIR)/files.txt))
 
