@@ -88,6 +88,9 @@ SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_st
 SIM_RUN = $(SIMULATOR) sim --threads $(THREADS)
 SIM_NO_TIMING = -nospecify
 
+# One run of the testbench: $(1) the RTL files, $(2) the plusargs.
+bench_run = $(SIM_RUN) $(1) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) $(SIM_NO_TIMING) --top $(BENCH_TOP) $(2)
+
 sim:
 	$(SIMULATOR) sim $(RTL_FILES) $(BENCH_FILES) $(addprefix -v ,$(SIM_MODELS)) -nospecify \
 	  --top $(BENCH_TOP) --threads $(THREADS) $(BENCH_PLUSARGS)
