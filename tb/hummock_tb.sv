@@ -105,7 +105,9 @@ module hummock_tb;
     void'($urandom(seed));
     model = new();
     model.name = test_name;
-    link_period_ns = period_ns * (1.0 + 0.0002 * (seed % 4));
+    if (!$value$plusargs("link_period_ns=%f", link_period_ns)) link_period_ns = period_ns;
+    link_period_ns = link_period_ns * (1.0 + 0.0002 * (seed % 4));
+    clocks_apart = link_period_ns > 1.01 * period_ns || link_period_ns < 0.99 * period_ns;
     link_phase_ns  = (seed * 37 % 100) * period_ns / 100.0;
     fork
       forever #(period_ns / 2) clk = ~clk;
@@ -168,6 +170,35 @@ module hummock_tb;
 
   task automatic link_idle(int count);
     repeat (count) link_beat(0, 0, 0, 0, 0, 0, 0);
+  endtask
+
+  // LINK PHASE AGAINST CLK
+  real clk_edge_ns = 0.0;
+  real link_edge_ns = 0.0;
+  bit  clocks_apart = 0;              // link_clk and clk differ by more than 1%
+
+  always @(posedge clk) clk_edge_ns = $realtime;
+  always @(posedge link_clk) link_edge_ns = $realtime;
+
+  function automatic real clk_phase(real at_ns);
+    real since = at_ns - clk_edge_ns;
+    return since - period_ns * $floor(since / period_ns);
+  endfunction
+
+  // Idle beats until the next beat driven is sampled in the first step of a clk period, the step being how far
+  // each link_clk edge moves against clk. Any pattern that follows then meets clk at the same edges.
+  task automatic align_link_phase();
+    real step = link_period_ns - period_ns * $floor(link_period_ns / period_ns);
+    while (clk_phase(link_edge_ns + 2.0 * link_period_ns) >= step) link_idle(1);
+  endtask
+
+  // Waits to from_ns, then on to the next time offset_ns past a clk edge.
+  task automatic wait_clk_offset(real from_ns, real offset_ns);
+    real offset = offset_ns - period_ns * $floor(offset_ns / period_ns);
+    real since;
+    if (from_ns > $realtime) #(from_ns - $realtime);
+    since = clk_phase($realtime);
+    #(offset >= since ? offset - since : offset - since + period_ns);
   endtask
 
   // Shot: strobe, then events two a cycle, padded to length cycles in all.
@@ -545,6 +576,7 @@ module hummock_tb;
     end
     reg_write(PERF_SHOT_MAX, 0);
     settle_write();
+    if (clocks_apart) align_link_phase();
     foreach (beats[i]) begin
       a_data = beats[i].a >= 0 ? pattern_event(beats[i].a, bank, position) : 16'h0000;
       b_data = beats[i].b >= 0 ? pattern_event(beats[i].b, bank, position) : 16'h0000;
@@ -562,7 +594,9 @@ module hummock_tb;
   endtask
 
   // The same traffic in any bank and at any bin of its words takes the same time. A link clock slip
-  // inside a pattern changes its time too, so a shot off the common value is measured once more.
+  // inside a pattern changes its time too, so a shot off the common value is measured once more. Where the
+  // clocks differ, every pattern starts at one phase of link_clk against clk, since the cycles in which its
+  // beats reach the core depend on that phase.
   task automatic pattern_timing(string name, word_pair_t beats[$], int banks, int positions, output int cycles,
                                 input int boundary = -1);
     int value[16];
@@ -2187,13 +2221,334 @@ module hummock_tb;
     check_counters();
   endtask
 
+  // RESETS AT EVERY STAGE OF A LINK FIFO TRANSFER (after the resets and powerup runs)
+  // A facet strobe and a burst of beats with events on both lanes, all on column 0, run up to each reset. The
+  // burst's last beat is sampled at the pins a number of link periods ahead of the reset, from 0 to 5, so that
+  // the reset meets it in the receiver, in its FIFO entry, with the write pointer in either synchronizer stage
+  // or on its way out. The reset starts at an offset into the clk period that moves by a ninth of it from case
+  // to case. Each reset is as short as the bench can make it, and the first access follows its end at once.
+  localparam int RESET_STAGES = 6;
+  localparam int BURST_BEATS  = 24;
+  localparam int WRITE_TO_RESET = 5;   // clk cycles from the 32nd sclk edge to a CONTROL reset's effect
+
+  real reset_offset_ns = 0.0;
+  int  reset_cases = 0;
+
+  function automatic real next_offset();
+    reset_offset_ns = (reset_cases * 4 % 9) * period_ns / 9.0 + 0.05;
+    reset_cases++;
+    return reset_offset_ns;
+  endfunction
+
+  // Returns as the burst's last beat has been driven, and gives the time of the edge that samples it.
+  task automatic reset_burst(output real last_ns);
+    bit [15:0] events[$];
+    repeat (2 * BURST_BEATS - 1) events.push_back(event_word(0, $urandom % 512));
+    link_shot_events(1, 0, events, 0);
+    last_ns = link_edge_ns + link_period_ns;
+    link_idle(1);
+  endtask
+
+  // A CONTROL write of bits whose effect meets the burst's last beat stage link periods after its sample edge,
+  // and the write that clears them at once after it.
+  task automatic control_pulse(bit [2:0] bits, int stage);
+    real last_ns;
+    wait_clk_offset($realtime, next_offset());
+    fork
+      reg_write(CONTROL, bits);
+      begin
+        #(1260.0 + WRITE_TO_RESET * period_ns - (stage + BURST_BEATS + 1) * link_period_ns);
+        reset_burst(last_ns);
+      end
+    join
+    if (bits[1:0] != 0) begin
+      exact = 0;
+      inexact_resets++;
+      model.block(1);
+    end
+    if (bits[2]) ready_mode = 0;
+    reg_write(CONTROL, 0);
+    if (bits[2]) begin
+      if (assembly_count != 0) fail($sformatf("return cut after byte %0d with ret_ready high", assembly_count));
+      assembly_count = 0;
+      model.return_reset();
+    end
+  endtask
+
+  task automatic part_reset_case(bit [2:0] bits, int stage);
+    bit [15:0] status;
+    control_pulse(bits, stage);
+
+    // first access, with a facet strobe and events on the link while the buffers are cleared
+    fork
+      reg_read(STATUS, status);
+      if (bits[1]) begin
+        bit [15:0] events[$];
+        repeat (5) events.push_back(event_word(0, $urandom % 512));
+        link_shot_events(1, 0, events, 0);
+        link_idle(1);
+      end
+    join
+    if (spi_status[5] || status[0] || status[2])
+      fail($sformatf("STATUS %04h status byte %02h first after CONTROL %0d at stage %0d, offset %0.2f ns",
+                     status, spi_status, bits, stage, reset_offset_ns));
+    if (bits[2] && status[7]) fail($sformatf("STATUS %04h first after a return port reset", status));
+    if (bits[1]) begin
+      bit [15:0] events[$];
+      bit [15:0] drops_before, drops_after;
+      wait_clear();
+      reg_read(DROP_RESET, drops_before);
+      repeat (6) events.push_back(event_word(0, $urandom % 512));
+      link_shot_events(0, 0, events, 0);
+      link_idle(1);
+      reg_read(DROP_RESET, drops_after);
+      if (drops_after - drops_before != 16'd6)
+        fail($sformatf("DROP_RESET rose by %0d for 6 events after the clear that followed CONTROL %0d", drops_after - drops_before, bits));
+    end
+    if (bits[1:0] != 0) model.block(0);
+  endtask
+
+  // Chip select rises stage sclk periods into a frame, then stays high for one sclk period. A cut write must
+  // change nothing, and the read that follows at once must answer in full.
+  localparam int CUT_EDGES[RESET_STAGES] = '{31, 12, 24, 9, 17, 1};
+
+  task automatic select_reset_case(int stage);
+    real last_ns;
+    int edges = CUT_EDGES[stage];
+    wait_clk_offset($realtime, next_offset() - SCLK_NS * edges);
+    fork
+      if (stage % 2 == 0) spi_frame(0, FACET_SHOTS + 6, 16'(20 + stage), edges);
+      else spi_frame(1, FACET_SHOTS + 5, 0, edges);
+      begin
+        if (SCLK_NS * edges > (stage + BURST_BEATS + 2) * link_period_ns)
+          #(SCLK_NS * edges - (stage + BURST_BEATS + 2) * link_period_ns);
+        reset_burst(last_ns);
+      end
+    join
+    reg_expect(FACET_SHOTS + 6, 8, $sformatf("FACET_SHOTS after a frame cut at edge %0d", edges));
+  endtask
+
+  // A pixel of one shot, closed by facet 1, and a return port reset some bytes into its returns.
+  task automatic return_reset_case(int stage);
+    real last_ns;
+    longint start = ret_bytes;
+    longint limit = cycle + 4000;
+    bit [15:0] status;
+    ready_mode = 0;
+    reset_burst(last_ns);
+    link_strobe(1, 1, 10);
+    while (ret_bytes < start + 1 + 13 * stage && cycle < limit) @(posedge clk);
+    if (ret_bytes < start + 1) fail("no return before the return port reset");
+    wait_clk_offset($realtime, next_offset());
+    reg_write(CONTROL, 4);
+    reg_write(CONTROL, 0);
+    if (assembly_count != 0) fail($sformatf("return cut after byte %0d with ret_ready high", assembly_count));
+    assembly_count = 0;
+    model.return_reset();
+    reg_read(STATUS, status);
+    if (spi_status[5] || status[2] || status[7])
+      fail($sformatf("STATUS %04h first after a return port reset %0d bytes into a pixel", status, 1 + 13 * stage));
+  endtask
+
+  // One clean pixel, which every reset case must leave the chip able to return.
+  task automatic clean_pixel();
+    bit [15:0] events[$];
+    target_events(events, 40, 1, 3);
+    link_shot_events(1, 0, events, 300);
+    link_strobe(1, 1, 10);
+    wait_idle(12000);
+    if (model.resync) fail("no clean pixel returned after the reset cases");
+  endtask
+
+  task automatic phase_part_resets();
+    phase_watchdog("CONTROL and chip select resets at every FIFO stage", 1000.0);
+    ready_mode = 0;
+    reg_write(FACETS, 2);
+    set_facet(0, 0, 1, 8);
+    reg_write(FACET_SHAPE + 1, {8'd1, 8'd255});
+    reg_write(TABLE_ADDR, 0);
+    reg_write(TABLE_DATA, entry(1, 0, 0));
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+
+    for (int stage = 0; stage < RESET_STAGES; stage++) begin
+      select_reset_case(stage);
+      part_reset_case(1, stage);
+      part_reset_case(2, stage);
+      part_reset_case(7, stage);
+      return_reset_case(stage);
+    end
+    clean_pixel();
+    check_counters();
+  endtask
+
+  // rst_n low for 8 link periods, alone or while CONTROL holds every part and a write frame is under way. An ID
+  // read starts as rst_n rises, and the link carries a facet strobe and events from the first beat after it.
+  task automatic chip_reset_case(int stage, bit together);
+    real last_ns;
+    bit [15:0] status;
+    if (together) begin
+      reg_write(CONTROL, 7);
+      model.block(1);
+      model.return_reset();
+    end
+    wait_clk_offset($realtime, 0.0);
+    fork
+      if (together) spi_frame(0, FACETS, 16'h0003, 20);
+      begin
+        if (together) #(20.0 * SCLK_NS - 40.0 - (stage + BURST_BEATS + 2) * link_period_ns);
+        reset_burst(last_ns);
+        wait_clk_offset(last_ns + stage * link_period_ns, next_offset());
+        rst_n = 0;
+        #(8 * link_period_ns + 0.01);
+        rst_n = 1;
+        model.hard_reset();
+        assembly_count = 0;
+      end
+    join
+
+    // first access
+    fork
+      spi_frame(1, ID, 0);
+      begin
+        bit [15:0] events[$];
+        repeat (7) events.push_back(event_word(0, $urandom % 512));
+        link_shot_events(1, 0, events, 0);
+        link_idle(1);
+      end
+    join
+    if (!spi_status[5] && spi_value != 16'h4853)
+      fail($sformatf("ID %04h first after rst_n at stage %0d, offset %0.2f ns", spi_value, stage, reset_offset_ns));
+    reg_read(STATUS, status);
+    if (spi_status[5] || status[2:0] != 3'b010)
+      fail($sformatf("STATUS %04h status byte %02h after rst_n at stage %0d", status, spi_status, stage));
+    if (together) begin
+      reg_expect(CONTROL, 0, "CONTROL after rst_n");
+      reg_expect(FACETS, 8, "FACETS after rst_n cut a frame");
+    end
+    wait_clear();
+
+    // The facet strobe sent while the buffers were cleared does not count, so these events are reset drops.
+    begin
+      bit [15:0] events[$];
+      repeat (6) events.push_back(event_word(0, $urandom % 512));
+      link_shot_events(0, 0, events, 0);
+      link_idle(1);
+    end
+    model.block(0);
+    model.resync = 0;
+    reg_write(TABLE_DATA, entry(1, 0, 0));
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+  endtask
+
+  task automatic phase_chip_resets();
+    phase_watchdog("rst_n at every FIFO stage", 600.0);
+    ready_mode = 0;
+    for (int stage = 0; stage < RESET_STAGES; stage++) begin
+      chip_reset_case(stage, 0);
+      chip_reset_case(stage, 1);
+    end
+    exact = 1;
+    set_facet(0, 0, 1, 8);
+    reg_write(FACET_SHAPE + 1, {8'd1, 8'd255});
+    settle_write();
+    clean_pixel();
+    check_counters();
+  endtask
+
+  // BACK-TO-BACK INCREMENTS TO ONE WORD (after the pixels run)
+  // Two events to one word in consecutive beats, lane A first or lane B first, each behind a run of fillers to
+  // other words of its bank, from none to more than the queue holds, and up to three idle beats that move the pair
+  // against the bank's read and write phases. Banks 2 and 3 take two such pairs a pixel,
+  // on columns 2 and 3 with their fillers on 6 and 7. Banks 0 and 1 take a pair across the pixel boundary, lane
+  // A first on bank 0 and lane B first on bank 1, with as many fillers on columns 4 and 5. Each pair is the
+  // only count of its bin, so a lost or misplaced count moves a peak of its column.
+  localparam int PAIR_PIXELS = 7;
+  localparam int PAIR_SPACING = 40;
+
+  function automatic bit [15:0] pair_event(int column, int pixel, int slot);
+    return event_word(column, 20 + 70 * slot + 9 * pixel);
+  endfunction
+
+  // Two fillers a beat to distinct words of the filler column, none near another.
+  task automatic filler_beats(int column, int count, inout int next_bin);
+    for (int k = 0; k < count; k += 2) begin
+      link_beat(0, 0, 0, 1, event_word(column, next_bin), k + 1 < count, event_word(column, next_bin + 4));
+      next_bin += 8;
+    end
+  endtask
+
+  task automatic pair_beats(int column, int pixel, int slot, bit b_first, bit strobe);
+    bit [15:0] word = pair_event(column, pixel, slot);
+    link_beat(0, 0, 0, !b_first, word, b_first, word);
+    link_beat(0, 0, strobe, b_first, word, !b_first, word);
+  endtask
+
+  task automatic phase_back_to_back();
+    int fill_bin[8];
+    int fillers, gap;
+    phase_watchdog("back-to-back increments to one word", 400.0);
+    ready_mode = 0;
+    reg_write(FACETS, 1);
+    set_facet(0, 0, 255, 8);
+    reg_write(TABLE_ADDR, 0);
+    for (int column = 0; column < 8; column++) reg_write(TABLE_DATA, entry(1, column, 0));
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+
+    link_strobe(1, 0, 300);
+    for (int pixel = 0; pixel < PAIR_PIXELS; pixel++) begin
+      foreach (fill_bin[c]) fill_bin[c] = 2 + 3 * pixel;
+      // shots 1 to 6: pairs on banks 2 and 3
+      for (int shot = 1; shot < 7; shot++) begin
+        fillers = 0;
+        gap = 0;
+        link_strobe(0, 0, 0);
+        link_idle(PAIR_SPACING);
+        if (shot <= 4) begin
+          int bank = 2 + (shot - 1) / 2;
+          bit b_first = (shot - 1) % 2;
+          fillers = (2 * pixel + b_first) % 13;
+          gap = (pixel + shot) % 4;
+          if (clocks_apart) align_link_phase();
+          filler_beats(bank + 4, fillers, fill_bin[bank]);
+          link_idle(gap);
+          pair_beats(bank, pixel, b_first, b_first, 0);
+        end
+        link_idle(300 - PAIR_SPACING - 5 - gap - (fillers + 1) / 2);
+      end
+
+      // shot 7 ends in fillers on banks 0 and 1 and the first half of each pair; the second half comes with the
+      // strobe that opens the next pixel
+      link_strobe(0, 0, 0);
+      link_idle(PAIR_SPACING);
+      fillers = 3 * pixel;
+      if (clocks_apart) align_link_phase();
+      for (int k = 0; k < fillers; k++) begin
+        link_beat(0, 0, 0, 1, event_word(4, fill_bin[0]), 1, event_word(5, fill_bin[1]));
+        fill_bin[0] += 4;
+        fill_bin[1] += 4;
+      end
+      link_beat(0, 0, 0, 1, pair_event(0, pixel, 0), 1, pair_event(1, pixel, 0));
+      link_beat(0, 0, 1, 1, pair_event(1, pixel, 0), 1, pair_event(0, pixel, 0));
+      link_idle(300 - PAIR_SPACING - fillers - 4);
+    end
+    close_last_pixel(1);
+    wait_idle(12000);
+    check_counters();
+  endtask
+
   initial begin
     #1;
     void'($urandom(seed));
     case (test_name)
       "workload": test_workload();
       "worst":    test_worst();
-      "pixels":   test_pixels();
+      "pixels": begin
+        test_pixels();
+        phase_back_to_back();
+      end
       "peaks": begin
         test_peaks();
         phase_tall_peaks();
@@ -2214,6 +2569,7 @@ module hummock_tb;
         test_resets();
         phase_bist_start_flag();
         phase_return_resets();
+        phase_part_resets();
       end
       "powerup": begin
         test_powerup();
@@ -2222,6 +2578,7 @@ module hummock_tb;
         phase_drain_time();
         phase_reset_pins();
         phase_test_mode_reset();
+        phase_chip_resets();
       end
       "random":   test_random();
       default:    fail($sformatf("unknown test %s", test_name));
