@@ -14,7 +14,7 @@ include Makefile.handoff
 
 # CI
 test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks bench-111
+      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gated-selftest checks bench-faults-selftest bench-111
 
 # FUNCTION
 function:
@@ -22,7 +22,7 @@ function:
 
 # The 111 MHz grade's description and bench: clk at 9.0 ns, link_clk at the sensor's 10 ns.
 CONFIG_111 := signoff/hummock_111.toml
-GRADE_111_DESIGN = build/grade_111/design.json
+GRADE_111_DESIGN = build/designs/hummock_111.json
 
 $(GRADE_111_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(dir $@)
