@@ -3,7 +3,8 @@ Hummock-HIST design review
 
 The plan was read against the requirements, and concrete cases were worked through it by hand from
 the kit's Liberty and LEF figures. No simulation or layout was run for
-the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, and the review of release 1.3's metal-only ECO added R36 to R39. Each row gives the failing case, its
+the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, the review of release 1.3's metal-only ECO added R36 to R39 (whose make targets are those of release 1.3's commit
+8068f31), and the review of release 2.0's 111 MHz grade added R40 to R43. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -341,3 +342,46 @@ testbench's ``+test=`` argument.
        inverters, an AOI21 or OAI21 with two inputs joined serving as a NOR2 or NAND2.
      - ``make check-spares`` on the ECO's layout; the spare check's self-test case ``bad_used_spare``,
        which holds a used spare
+   * - R40
+     - A queue gate enable computed a cycle early misses a merge. Increment A allocates entry E in cycle
+       k-1 and increment B to the same tag and word arrives in cycle k. An enable compared against the queue
+       of cycle k-1 keeps E's gate shut, so B's count is lost, or B takes a second entry and two operations
+       on one word are in flight.
+     - high
+     - The gate's enable is to become a superset known a cycle ahead (an increment for this bank in the stage
+       before the queue), while the exact allocate and merge select stay on the registers' data inputs. That
+       change belongs to the grade's timing work and is not made yet.
+     - the back-to-back phase of the testbench's ``pixels`` run at 10 ns and 9.0 ns (two events to one word in
+       consecutive beats, both lane orders, behind 0 to 12 fillers and across pixel boundaries), which catches
+       the planted fault ``queue_gate_late`` (``make bench-faults-selftest``); the bank pipeline Murphi model and
+       equivalence with the RTL once the enable changes
+   * - R41
+     - A bench with the link clock tied to the core clock cannot test the grade. At 10:9 a ``clk`` edge falls
+       anywhere in a link period and every tenth link period holds two ``clk`` edges. A reset length given in
+       ``clk`` cycles (8 at 9.0 ns is 72 ns) is 7.2 link periods, and the sign-off bench check fails because
+       the runs apply 9.0 ns to ``link_clk``.
+     - high
+     - The testbench takes the link period as a setting of its own (``+link_period_ns``). The reset and
+       crossing cases run again at 10:9 from start offsets across the 9.0 ns period. The interface states each
+       reset's minimum length against the slowest clock that it clears.
+     - sign-off ``bench`` of both configurations; the reset phases added to the ``resets`` and ``powerup`` runs
+       (each ``CONTROL`` reset, all three, chip select cuts, ``rst_n`` alone and over a write frame, at every
+       stage of a link FIFO transfer, from start offsets in ninths of the ``clk`` period), which catch the
+       planted fault ``facet_seen_clearing``; two planted faults still escape (``make bench-faults-missed``)
+   * - R42
+     - "The same limits" and the power goals disagree. Release 1.2's 110 mW goal would fail at the grade's
+       expected 114.3 mW if it were a locked limit, and the 106 mW and 118 mW goals were in no file.
+     - low
+     - Power is a goal of each grade's configuration (106 mW at 100 MHz, 118 mW at 111 MHz), and the two
+       locked limits files differ only in ``clk``.
+     - sign-off ``goals`` of both configurations, at the grade's first full sign-off run (not run yet);
+       ``signoff lock`` in CI compares both limits files
+   * - R43
+     - The delayed ``ret_ready`` register meets the skew script and the scan path. Its clock is at least
+       0.74 ns late at the slow corner, the project's clock skew check counts that as skew, and in ``shift``
+       its scan input loses the same hold margin.
+     - low
+     - The skew check is to read the list of registers clocked apart for pin timing and report that register
+       against its own window, and hold repair holds its scan input. Both belong to the grade's timing work.
+       The window itself is measured in the trial at 9.0 ns (run record "Trial placement at 9.0 ns").
+     - the clock check; sign-off ``slack`` hold in ``shift`` at both corners (neither run on the grade yet)

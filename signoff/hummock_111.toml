@@ -3,7 +3,7 @@
 # (scripts/grade_design.py). Corners, modes, macros, crossings and the power workload are those of
 # signoff/hummock.toml; each mode's constraints read the grade's core period from GRADE.
 include = "signoff/hummock_111.limits.toml"
-design = "build/grade_111/design.json"
+design = "build/designs/hummock_111.json"
 
 [files]
 synth = "build/hummock/synth.v"
