@@ -56,7 +56,7 @@ the twelve testbench runs.
 | Spare gates left | 2% of instances, 150 um reach | 1,100 free (2.39%), within 122.4 um | not measured |
 | DRC, LVS, antenna, density | clean | passed | not run |
 | Scan, BIST fault classes | 8 equal chains; all caught | 983 to 984 flops; 8 classes | checked in CI at placement |
-| RTL coverage | 90% lines and branches | 99.6% and 98.7% | not measured at the grade (the 100 MHz bench check passes) |
+| RTL coverage | 90% lines and branches | 99.6% and 98.7% | 99.6% and 98.7% on `hummock` (CI of commit a8ab009); not measured on `hummock_111` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 on `hummock` with the added phases |
 
 ## Using the repository
