@@ -410,6 +410,106 @@ One layout is signed off twice, under the specification's limits with ``clk`` at
 grade's with ``clk`` at 9.0 ns. Each grade has its own design description, bench clocks and power
 workload, and the constraints take the core period from the grade that reads them.
 
+Release 2.0 timing changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's routed layout, timed with ``clk`` at 9.0 ns, fails in six groups (run record "Trial placement at
+9.0 ns", section Release 1.3's routed layout at 9.0 ns). Release 2.0 makes the changes below, each from one of
+those groups, and lays out one die with the 9.0 ns constraints that is signed off under both grades. Hold is
+the same in ns in both grades, so the 9.0 ns hold repair serves the 100 MHz grade too. No change alters what
+the pins see, apart from the peak picker's fixed latency in the drain (item 3).
+
+1. **Bank queue gates** (queue gates, -0.323 ns gating setup). Today an entry's gate enable is its exact load
+   condition, which runs from the crossbar's ``b_word`` through the hit compare. Release 2.0 opens entry ``i``
+   on a superset of its loads, built only from registers:
+
+   ``enable[i] = push_token | ((push_a | push_b) & near[i]) | (pop_may & i < DEPTH-1)``
+
+   - ``push_a`` and ``push_b`` are this bank's bits of the crossbar's beat register, which feeds the queues,
+     and ``push_token`` is that register's close bit, shared by all four banks. ``push_fire`` is left out of
+     the enable.
+   - ``near[i] = valid[i] | valid[i-1] | valid[i-2]``, with ``near[0] = near[1] = 1``.
+   - ``pop_may = head_valid & ~phase[1]`` comes from the bank pipeline. Every pop (issue in phase 0 or 1, or
+     a token taken in phase 0) has a valid head and ``phase[1]`` low, so ``pop`` implies ``pop_may``.
+
+   Every load of entry ``i`` lies inside that enable:
+   - a first new entry at ``i`` needs ``valid`` one place below it after the shift, so ``valid[i]`` or
+     ``valid[i-1]`` (or ``i = 0``);
+   - a second new entry at ``i`` needs the first free place at ``i-1``, so ``valid[i-1]`` or ``valid[i-2]``
+     (or ``i = 1``);
+   - a merge into ``i`` needs ``valid[i]``;
+   - a close token clears the open flag of every entry;
+   - a shift on a pop loads entries 0 to ``DEPTH-2``.
+
+   The exact place, merge, token and shift selects stay on the entries' data inputs. When the gate opens
+   without a load (a stalled beat, or ``pop_may`` without a pop), the entry loads its own value. The
+   implication holds for every state, not only for reachable ones, and each entry's next state is the same
+   function as in release 1.3. Two assertions state it: ``gate_superset`` in ``bank_queue`` (each load with
+   its gate open, with ``pop`` implying ``pop_may`` assumed there) and ``pop_in_may`` in ``hist_bank``, which
+   discharges that assumption. ``make check-queue-gates`` proves both formally. Three planted faults must
+   fail: an enable without the pop term (the proof and the testbench), ``near[i]`` without ``valid[i-2]``
+   (two new entries into a queue holding one), and ``near[i]`` from the ``valid`` of the cycle before, which
+   is review case 23's late merge. Each gate's enable then starts at the beat register and ``valid``, with no
+   compare, so the gating check gains the hit compare's depth. The entries now also open on stalled beats
+   and on a head that waits for its phase, so their duty rises from release 1.3's 43.5%.
+2. **BIST collars** (collar ``mismatch``, -0.437 ns). The sequencer drives the check fields (``check``,
+   ``check_addr``, ``check_solid``, ``check_background``, ``check_invert``) one cycle earlier: the bus carries
+   what its ``check_stage`` registers hold today, and those registers go. Each collar registers the five
+   fields, reset by ``rst_n``, through a clock gate enabled by ``bist.en``. ``bist.en`` stays high for two
+   cycles after the last check field has loaded, so zeros reach the registers before the gate closes. The
+   collar decodes the expected word from its own registers and compares it with the read data into
+   ``mismatch``. ``compare``, ``mismatch``, ``compare_addr``, ``fail`` and ``fail_addr`` load on the same
+   edges as in release 1.3, with the same values. The long wires from the sequencer then end at a register
+   and no longer feed the 64-bit compare. The collars gain 16 flip-flops each and the sequencer loses its 16
+   ``check_stage`` flip-flops, 144 more in all, and they join the scan chains. The BIST simulation of the
+   final netlist must still catch every fault class with its address.
+3. **Peak picker** (``peak_pick``, -0.365 ns). The failing paths start at ``value_a``, ``half`` and ``back2``.
+   - Feed-forward: a register stage after the term select holds ``middle``, ``term_x`` and ``term_u`` and
+     keeps today's window gate (``load_a || half``). ``prev2``, ``prev3``, their gate, ``half``, ``first_q``
+     and ``last_q`` are unchanged. The window sums ``value_a`` and ``value_b`` are added from the stage, and
+     ``b_over_a`` (``value_b > value_a``) is registered beside them. It equals ``term_u > term_x``, since both
+     sums share ``middle`` and neither overflows 18 bits. The sums, ``b_over_a`` and ``start_a`` load through
+     a new gate enabled by today's ``pair_valid``, and ``start_a`` clears on today's ``pair_fresh``. The pair
+     flags (``pair_valid``, ``pair_fresh``, ``pair_last``) take one more register each, which drives the
+     state gate, the peak gate and ``done``.
+   - Loop: the running state takes a pair of windows each cycle. Its compares against the state
+     (``value_a`` and ``value_b`` against ``first_sum`` and ``second_sum``, ``back2`` and ``back1`` against
+     ``early_sum``) run side by side. ``back1 > back2`` is ``b_over_a`` registered on the state clock with
+     ``back1`` and ``back2`` (``back_over``). ``take_back1`` becomes ``have_back & (take_back2 ? back_over :
+     back1 > early_sum)``. With ``have_back`` and not ``take_back2``, ``have_early`` is always set, so this
+     equals today's form. ``b_first`` and ``b_second`` select between ``b_over_a`` and their own compare as
+     today. No two 18-bit compares sit in series between state registers.
+   - Results: every register of the running state takes the same value as in release 1.3, one cycle later,
+     so every column's peaks, starts and ties are unchanged. The column's ``done`` comes one cycle later. The
+     buffer is freed at the drain's end whatever ``done`` does, so the drain time and the buffer's release
+     are unchanged. Each group's returns, and the next take of a buffer, come up to one cycle later. This
+     changes the cycles at the pins, so the proof against release 1.3's function (``make
+     equivalence-frozen``) no longer holds for ``peak_pick``. The testbench's peak runs score every column
+     against the model.
+4. **Ready register** (``ret_ready`` into ``ret_tx``'s ``ready_q``, -0.714 ns). The register's clock comes
+   through delay cells on a branch of its own. The layout places them after clock tree synthesis, and no
+   later step resizes, moves or removes them. The delay is set from the window measured with extracted wires
+   at 9.0 ns and at 10 ns, with the cells derated like every other (0.95 early on the capture side). At the
+   slow corner it is never below (0.714 + 0.2) / 0.95 = 0.962 ns, rounded up to 0.97 ns. Everything that
+   ``ready_q`` drives (``send`` into the return outputs, the serializer and ``bytes_left``, and
+   ``head_take`` into the return FIFO) launches that much later, so their slack bounds the delay from above.
+   The register is listed under
+   ``[[timing.offset]]`` in both configurations, and the project's clock skew check reads the same list and
+   reports it against its own window. Hold repair covers its scan input in ``shift``. The capture edge is
+   still the same ``clk`` edge, so the grant rule (two edges after ``ret_ready``) does not change.
+5. **facet_correct** (-0.242 ns): sizing and placement only. The bank SRAM writes kept +0.129 ns in the
+   same timing. The SRAM clock lead is set so that both the reads and the writes into the SRAMs keep at
+   least +0.2 ns at 9.0 ns.
+6. **Area recovery** after the tree still gives slack above 0.25 ns back for area, but not on the cells of
+   the six groups.
+
+The sixth group is the queue entries' data paths (-0.500 ns, from ``b_word`` through the hit compare, the
+select and the count add). They are first placed beside the crossbar's output registers. Only if a routed layout still fails there does
+the hit compare move a cycle ahead, and then only with its bypasses modelled first in the bank pipeline
+model: the early hit vector shifts with a pop, an entry allocated in the cycle before is compared against the
+beat register's words, and the fit test allows for both lanes' counts. The link FIFO's clear and the return
+port's reset stay as release 1.3 has them, since two planted faults there escape the testbench.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -512,9 +612,10 @@ From release 1.2 most registers that load in few cycles take their clock through
 kit (``sg13g2_slgcp_1``), instantiated in the RTL through ``cell_clock_gate``. Synthesis's own gate inference
 gives no gate on the whole chip (tools notes, Clock gate inference), so each group below has its gate written
 out. A gate's enable is the whole load condition of every register behind it, written as the RTL of release
-1.1 wrote it, and those registers load on the gated clock with no hold multiplexer. The synthesized and the
-placed netlists are proved equal to release 1.1's RTL with ``scan_en`` and ``test_mode`` at 0 (``make
-equivalence-frozen``, in CI).
+1.1 wrote it, and those registers load on the gated clock with no hold multiplexer. Release 2.0's bank queue
+gates open on a superset of their loads instead (section Release 2.0 timing changes). The synthesized and the
+placed netlists are proved equal to the RTL with ``scan_en`` and ``test_mode`` at 0 (``make equivalence``, in
+CI).
 
 The duty is the share of clock edges that the gates pass in the workload's power window, from the sign-off
 power run's activity (``make report-gate-duty``). The workload drains one buffer while it fills the other, so
