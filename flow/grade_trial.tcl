@@ -23,6 +23,9 @@ if {$stage eq "groute"} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route
   estimate_parasitics -global_routing
+} elseif {$stage in {route eco final}} {
+  source $flow_dir/extract.tcl
+  extract_for_corner trial_${stage}_$corner
 } else {
   estimate_parasitics -placement
 }
