@@ -33,16 +33,48 @@ module bist_collar
   assign access = bist.men && in_depth(bist.addr);
   assign wdata  = pattern(bist.solid, bist.background, bist.invert);
 
+  // CHECK FIELDS
+  // The fields are registered here, so that the long wires from the sequencer end at a flop and do not feed
+  // the compare. The sequencer keeps bist.en high for two cycles after the last check, which clears check
+  // before the gate closes.
+  logic       check_clk;
+  logic       check;
+  logic [9:0] check_addr;
+  logic       check_solid;
+  logic [2:0] check_background;
+  logic       check_invert;
+
+  cell_clock_gate u_check_gate (
+    .clk       (clk),
+    .enable    (bist.en),
+    .scan_en   (scan_en),
+    .gated_clk (check_clk)
+  );
+
+  always_ff @(posedge check_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check            <= 1'b0;
+      check_addr       <= '0;
+      check_solid      <= 1'b0;
+      check_background <= '0;
+      check_invert     <= 1'b0;
+    end else begin
+      check            <= bist.check;
+      check_addr       <= bist.check_addr;
+      check_solid      <= bist.check_solid;
+      check_background <= bist.check_background;
+      check_invert     <= bist.check_invert;
+    end
+  end
+
   // COMPARE
-  // The compare is registered ahead of the result flags, because the check fields arrive over
-  // long wires from the sequencer.
   logic             compare;
   logic             mismatch;
   logic [9:0]       compare_addr;
   logic [WIDTH-1:0] expected;
   logic             result_clk;
 
-  assign expected = pattern(bist.check_solid, bist.check_background, bist.check_invert);
+  assign expected = pattern(check_solid, check_background, check_invert);
 
   // The compare stage stays on the free clock, because mismatch takes the read data in every cycle and a
   // gated copy would no longer match it outside the test.
@@ -52,9 +84,9 @@ module bist_collar
       mismatch     <= 1'b0;
       compare_addr <= '0;
     end else begin
-      compare      <= bist.check && in_depth(bist.check_addr);
+      compare      <= check && in_depth(check_addr);
       mismatch     <= rdata != expected;
-      compare_addr <= bist.check_addr;
+      compare_addr <= check_addr;
     end
   end
 

@@ -141,23 +141,13 @@ module mbist
   assign running = state != IDLE;
 
   // BUS
-  // Every field leaves on a flop, and reads are checked two cycles after they leave, when the
-  // wrapper's read data register holds the word. The bus stays on the free clock, because in IDLE it
-  // still settles to the current element's pattern (after reset, element 0's solid background).
-  logic       check_stage;
-  logic [9:0] check_stage_addr;
-  logic       check_stage_solid;
-  logic [2:0] check_stage_background;
-  logic       check_stage_invert;
-
+  // Every field leaves on a flop. The check fields of a read leave one cycle after it, and each collar
+  // registers them, so they meet the wrapper's read data register in the same cycle. The bus stays on the
+  // free clock, because in IDLE it still settles to the current element's pattern (after reset, element 0's
+  // solid background).
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist                   <= '0;
-      check_stage            <= 1'b0;
-      check_stage_addr       <= '0;
-      check_stage_solid      <= 1'b0;
-      check_stage_background <= '0;
-      check_stage_invert     <= 1'b0;
+      bist <= '0;
     end else begin
       bist.en         <= state == ENTER || state == RUN || state == DRAIN;
       bist.men        <= state == RUN;
@@ -169,17 +159,11 @@ module mbist
       bist.invert     <= info.invert[op];
       bist.clear      <= state == ENTER;
 
-      check_stage            <= bist.men && bist.ren;
-      check_stage_addr       <= bist.addr;
-      check_stage_solid      <= bist.solid;
-      check_stage_background <= bist.background;
-      check_stage_invert     <= bist.invert;
-
-      bist.check            <= check_stage;
-      bist.check_addr       <= check_stage_addr;
-      bist.check_solid      <= check_stage_solid;
-      bist.check_background <= check_stage_background;
-      bist.check_invert     <= check_stage_invert;
+      bist.check            <= bist.men && bist.ren;
+      bist.check_addr       <= bist.addr;
+      bist.check_solid      <= bist.solid;
+      bist.check_background <= bist.background;
+      bist.check_invert     <= bist.invert;
     end
   end
 
