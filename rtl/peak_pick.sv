@@ -36,19 +36,27 @@ module peak_pick (
   assign term_u = half ? word_data[63:48] : word_data[31:16];
   assign middle = {1'b0, term_y} + {1'b0, term_z};
 
+  logic [16:0] middle_q;
+  logic [15:0] term_x_q;
+  logic [15:0] term_u_q;
   logic        pair_valid;
   logic        pair_fresh;
   logic        pair_last;
+  logic        pair_valid_q;
+  logic        pair_fresh_q;
+  logic        pair_last_q;
   logic [8:0]  start_a;
   logic [17:0] value_a;
   logic [17:0] value_b;
+  logic        b_over_a;         // value_b > value_a
   logic        load_a;
   logic        window_clk;
   logic        prev_clk;
+  logic        sum_clk;
 
   assign load_a = word_valid & ~word_first;
 
-  // Window and carry gates
+  // Window, carry and sum gates
   cell_clock_gate u_window_gate (
     .clk       (clk),
     .enable    (load_a || half),
@@ -63,6 +71,13 @@ module peak_pick (
     .gated_clk (prev_clk)
   );
 
+  cell_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (pair_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       half <= 1'b0;
@@ -71,6 +86,9 @@ module peak_pick (
       pair_valid <= 1'b0;
       pair_fresh <= 1'b0;
       pair_last <= 1'b0;
+      pair_valid_q <= 1'b0;
+      pair_fresh_q <= 1'b0;
+      pair_last_q <= 1'b0;
     end else begin
       half <= word_valid;
       if (word_valid) begin
@@ -80,22 +98,36 @@ module peak_pick (
       pair_valid <= load_a | half;
       pair_fresh <= half & first_q;
       pair_last <= half & last_q;
+      pair_valid_q <= pair_valid;
+      pair_fresh_q <= pair_fresh;
+      pair_last_q <= pair_last;
     end
   end
 
-  always_ff @(posedge window_clk or negedge dp_rst_n) begin
+  // Term stage
+  always_ff @(posedge window_clk) begin
+    middle_q <= middle;
+    term_x_q <= term_x;
+    term_u_q <= term_u;
+  end
+
+  // Sums from the stage
+  always_ff @(posedge sum_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       start_a <= '0;
-    end else if (half && first_q) begin
+    end else if (pair_fresh) begin
       start_a <= '0;
     end else begin
       start_a <= start_a + 9'd2;
     end
   end
 
-  always_ff @(posedge window_clk) begin
-    value_a <= {1'b0, middle} + {2'b00, term_x};
-    value_b <= {1'b0, middle} + {2'b00, term_u};
+  // Both sums share middle and neither reaches 2^18, so b_over_a compares the outer
+  // terms alone and loads beside the sums.
+  always_ff @(posedge sum_clk) begin
+    value_a <= {1'b0, middle_q} + {2'b00, term_x_q};
+    value_b <= {1'b0, middle_q} + {2'b00, term_u_q};
+    b_over_a <= term_u_q > term_x_q;
   end
 
   always_ff @(posedge prev_clk) begin
@@ -119,6 +151,7 @@ module peak_pick (
   logic        early_valid;
   logic [17:0] back2;            // window start_a - 2
   logic [17:0] back1;            // window start_a - 1
+  logic        back_over;        // back1 > back2
   logic        back_valid;
 
   logic        have_first;
@@ -126,10 +159,10 @@ module peak_pick (
   logic        have_early;
   logic        have_back;
 
-  assign have_first = first_valid & ~pair_fresh;
-  assign have_second = second_valid & ~pair_fresh;
-  assign have_early = early_valid & ~pair_fresh;
-  assign have_back = back_valid & ~pair_fresh;
+  assign have_first = first_valid & ~pair_fresh_q;
+  assign have_second = second_valid & ~pair_fresh_q;
+  assign have_early = early_valid & ~pair_fresh_q;
+  assign have_back = back_valid & ~pair_fresh_q;
 
   // Early maximum for window b also covers window start_a - 2.
   logic        take_back2;
@@ -142,7 +175,9 @@ module peak_pick (
   assign early_b_sum = take_back2 ? back2 : early_sum;
   assign early_b_start = take_back2 ? start_a - 9'd2 : early_start;
   assign early_b_valid = have_early | have_back;
-  assign take_back1 = have_back & (~early_b_valid | (back1 > early_b_sum));
+  // back_over stands in for back1 > back2, so the two compares run side by side.
+  // With have_back set and take_back2 clear, have_early is always set.
+  assign take_back1 = have_back & (take_back2 ? back_over : (back1 > early_sum));
 
   // Window a against the state, window b against the state and against a.
   logic a_first;
@@ -151,11 +186,9 @@ module peak_pick (
   logic b_first;
   logic b_clear;
   logic b_second;
-  logic b_over_a;
   logic [9:0] clear_start;
 
   assign clear_start = {1'b0, first_start} + 10'd3;
-  assign b_over_a = value_b > value_a;
   assign a_first = ~have_first | (value_a > first_sum);
   assign a_clear = {1'b0, start_a} >= clear_start;
   assign a_second = ~a_first & a_clear & (~have_second | (value_a > second_sum));
@@ -200,21 +233,21 @@ module peak_pick (
   end
 
   // STATE UPDATE
-  // Both gates open on pair_valid, which trails the read data's valid bit. A gate on
+  // Both gates open on pair_valid_q, which trails the read data's valid bit. A gate on
   // the drain flag would close before the last word of a drain reaches the state.
   logic state_clk;
   logic peak_clk;
 
   cell_clock_gate u_state_gate (
     .clk       (clk),
-    .enable    (pair_valid),
+    .enable    (pair_valid_q),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );
 
   cell_clock_gate u_peak_gate (
     .clk       (clk),
-    .enable    (pair_valid && pair_last),
+    .enable    (pair_valid_q && pair_last_q),
     .scan_en   (scan_en),
     .gated_clk (peak_clk)
   );
@@ -223,7 +256,7 @@ module peak_pick (
     if (!dp_rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= pair_valid & pair_last;
+      done <= pair_valid_q & pair_last_q;
     end
   end
 
@@ -250,6 +283,7 @@ module peak_pick (
     early_start <= take_back1 ? start_a - 9'd1 : early_b_start;
     back2 <= value_a;
     back1 <= value_b;
+    back_over <= b_over_a;
   end
 
   always_ff @(posedge peak_clk) begin
