@@ -64,7 +64,7 @@ package hummock_pkg;
     logic       solid;            // solid background, else bit i = bit background of i
     logic [2:0] background;
     logic       invert;
-    logic       check;            // compare the read data now at the collar
+    logic       check;            // compare the read data at the collar next cycle
     logic [9:0] check_addr;
     logic       check_solid;
     logic [2:0] check_background;
