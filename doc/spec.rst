@@ -448,8 +448,10 @@ the pins see, apart from the peak picker's fixed latency in the drain (item 3).
    its gate open, with ``pop`` implying ``pop_may`` assumed there) and ``pop_in_may`` in ``hist_bank``, which
    discharges that assumption. ``make check-queue-gates`` proves both formally. Three planted faults must
    fail: an enable without the pop term (the proof and the testbench), ``near[i]`` without ``valid[i-2]``
-   (two new entries into a queue holding one), and ``near[i]`` from the ``valid`` of the cycle before, which
-   is review case 23's late merge. Each gate's enable then starts at the beat register and ``valid``, with no
+   (two new entries into a queue holding one), and ``near[i]`` from the ``valid`` of the cycle before. The
+   last no longer plants review case 23's late merge, because ``near[i]`` spans three places and a merge into
+   an entry allocated a cycle before finds its gate open. It loses instead a new entry placed the cycle after
+   the queue grew by two. Each gate's enable then starts at the beat register and ``valid``, with no
    compare, so the gating check gains the hit compare's depth. The entries now also open on stalled beats
    and on a head that waits for its phase, so their duty rises from release 1.3's 43.5%.
 2. **BIST collars** (collar ``mismatch``, -0.437 ns). The sequencer drives the check fields (``check``,

@@ -30,6 +30,7 @@ module bank_queue #(
 
   // HEAD
   input  logic        pop,
+  input  logic        pop_may,        // head valid and bank in phase 0 or 1
   output logic        head_valid,
   output logic        head_token,
   output logic        head_tag,
@@ -174,15 +175,21 @@ module bank_queue #(
     end
   end
 
-  // An entry loads on a place, a merge or a shift into it. A close token clears the
-  // open flag of every entry, empty ones included, so it opens all of the gates.
+  // ENTRY GATES
+  // Each gate opens on a superset of its entry's loads, made from registers only to keep the hit compare off
+  // the enable. When a gate opens without a load, the entry reloads its own value through shifted[i].
+  logic [DEPTH-1:0] near;
+  logic [DEPTH-1:0] gate_enable;
   logic [DEPTH-1:0] entry_clk;
 
+  assign near = valid | {valid[DEPTH-2:0], 1'b1} | {valid[DEPTH-3:0], 2'b11};
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign gate_enable[i] = push_token | ((push_a | push_b) & near[i]) | (pop_may & (i < DEPTH - 1));
+
     cell_clock_gate u_gate (
       .clk       (clk),
-      .enable    (place_first[i] || place_second[i] || select_a[i] || select_b[i] || new_token
-                  || (pop && i < DEPTH - 1)),
+      .enable    (gate_enable[i]),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[i])
     );
@@ -209,5 +216,14 @@ module bank_queue #(
   assign head_word = entry[0].word;
   // A head that leaves in this cycle takes its merged counts along.
   assign head_count = merged[0].count;
+
+  // GATE CHECKS
+  logic [DEPTH-1:0] load;
+
+  assign load = place_first | place_second | select_a | select_b | {DEPTH{new_token}}
+              | (pop ? {1'b0, {(DEPTH - 1){1'b1}}} : '0);
+
+  pop_in_may_assumed : assume property (@(posedge clk) disable iff (!dp_rst_n) !pop || pop_may);
+  gate_superset : assert property (@(posedge clk) disable iff (!dp_rst_n) (load & ~gate_enable) == '0);
 
 endmodule

@@ -16,6 +16,7 @@ module hist_bank
   input  logic [9:0]  head_word,
   input  logic [15:0] head_count,
   output logic        pop,
+  output logic        pop_may,        // a pop may come in this cycle
 
   // OPEN OPERATION
   output logic        open_valid,
@@ -61,6 +62,7 @@ module hist_bank
   assign issue1 = (phase == 2'd1) & head_valid & ~head_token & ~hold;
   assign token_take = (phase == 2'd0) & head_valid & head_token;
   assign pop = issue0 | issue1 | token_take;
+  assign pop_may = head_valid & ~phase[1];
 
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
@@ -225,6 +227,7 @@ module hist_bank
     !(op_valid[0] && op_valid[1] && op_tag[0] == op_tag[1] && op_word[0] == op_word[1]));
   readout_owns : assert property (@(posedge clk) disable iff (!dp_rst_n)
     !((pipe_read || pipe_write) && ro_select[pipe_tag]));
+  pop_in_may : assert property (@(posedge clk) disable iff (!dp_rst_n) !pop || pop_may);
 
   // DRAIN DATA
   // A local copy of the drained buffer keeps the long wire from the readout off the

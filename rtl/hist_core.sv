@@ -105,6 +105,7 @@ module hist_core
     logic [9:0]  head_word;
     logic [15:0] head_count;
     logic        pop;
+    logic        pop_may;
     logic        open_valid;
     logic        open_tag;
     logic [9:0]  open_word;
@@ -138,6 +139,7 @@ module hist_core
       .open_add,
       .open_add_count,
       .pop,
+      .pop_may,
       .head_valid,
       .head_token,
       .head_tag,
@@ -160,6 +162,7 @@ module hist_core
       .head_word,
       .head_count,
       .pop,
+      .pop_may,
       .open_valid,
       .open_tag,
       .open_word,
