@@ -51,4 +51,18 @@ set scan_chain_count 8
 
 # CLOCK TREES
 # The SRAM clock pins lead the registers' by this much (the plan, section Clock trees).
-set sram_clock_lead 0.4
+set sram_clock_lead 0.3
+# The return port's ready register takes its clock through delay cells on a branch of its own, about this much late
+# at the slow corner, so that the ret_ready round trip meets setup at 9.0 ns. The floor is 0.97 ns (the
+# specification, section Release 2.0 timing changes), and the register's hold and outgoing paths set the ceiling.
+set ready_register {u_core.u_ret_port.u_ret_tx.ready_q*}
+set ready_delay_ns 1.5
+set ready_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+# Registers of the groups that failed at 9.0 ns in the trial, whose paths area recovery leaves alone.
+set timing_groups {
+  u_core.u_ret_port.u_ret_tx.ready_q*
+  u_core.u_hist_core.g_bank*.u_bank_queue.*
+  *.u_collar.*
+  u_core.u_hist_core.g_bank*.u_peak_pick.*
+  u_core.u_facet_correct.*
+}
