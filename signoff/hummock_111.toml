@@ -59,7 +59,7 @@ reason = "The board load of 5 pF lies above the output pads' Liberty limits of 2
 # The ready register's clock comes through delay cells on a branch of its own (the specification, section Release
 # 2.0 timing changes).
 [[timing.offset]]
-name = ["u_core.u_ret_port.u_ret_tx.ready_q"]
+name = ["u_core.u_ret_port.u_ret_tx.ready_q*"]
 reason = "The ret_ready round trip (forwarded clock out, 4.0 ns outside, input pad) does not shrink with the period and fails setup at 9.0 ns by about 0.7 ns with the register on the common tree. Its clock is delayed by about 1.5 ns at the slow corner, never below 0.97 ns, which the project's clock check reads from this list; the capture edge and the grant rule are unchanged."
 
 [[allow]]
