@@ -4,7 +4,9 @@ Hummock-HIST design review
 The plan was read against the requirements, and concrete cases were worked through it by hand from
 the kit's Liberty and LEF figures. No simulation or layout was run for
 the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, the review of release 1.3's metal-only ECO added R36 to R39 (whose make targets are those of release 1.3's commit
-8068f31), and the review of release 2.0's 111 MHz grade added R40 to R43. Each row gives the failing case, its
+8068f31), the review of release 2.0's 111 MHz grade added R40 to R43, the review of the changes after the 9.0 ns trial
+added R44 to R47 (review cases 27 to 30), and a reading of the specification's section Release 2.0 timing
+changes against the RTL, by one reviewer who had no part in it, added R48 to R56. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -349,8 +351,8 @@ testbench's ``+test=`` argument.
        on one word are in flight.
      - high
      - The gate's enable is to become a superset known a cycle ahead (an increment for this bank in the stage
-       before the queue), while the exact allocate and merge select stay on the registers' data inputs. That
-       change belongs to the grade's timing work and is not made yet.
+       before the queue), while the exact allocate and merge select stay on the registers' data inputs. Release
+       2.0 makes it with the pop and the close token in the enable too (R45).
      - the back-to-back phase of the testbench's ``pixels`` run at 10 ns and 9.0 ns (two events to one word in
        consecutive beats, both lane orders, behind 0 to 12 fillers and across pixel boundaries), which catches
        the planted fault ``queue_gate_late`` (``make bench-faults-selftest``); the bank pipeline Murphi model and
@@ -382,6 +384,118 @@ testbench's ``+test=`` argument.
        its scan input loses the same hold margin.
      - low
      - The skew check is to read the list of registers clocked apart for pin timing and report that register
-       against its own window, and hold repair holds its scan input. Both belong to the grade's timing work.
-       The window itself is measured in the trial at 9.0 ns (run record "Trial placement at 9.0 ns").
+       against its own window, and hold repair holds its scan input. Release 2.0 makes both (R47). The window
+       was first measured in the trial at 9.0 ns (run record "Trial placement at 9.0 ns").
      - the clock check; sign-off ``slack`` hold in ``shift`` at both corners (neither run on the grade yet)
+   * - R44
+     - A register after the buffer and word select misses most of the failing ``peak_pick`` paths. The routed
+       failures start at ``value_a``, ``half`` and ``back2``. ``back2 > early_sum``, the ``early_b_sum``
+       select and ``back1 > early_b_sum`` are two 18-bit compares in series inside the running state's loop,
+       which takes a pair every cycle, and ``half`` through the term select into the adders lies after the
+       planned register.
+     - high
+     - The register stage sits after the term select (``middle`` and the terms, the pair flags one cycle
+       later). In the loop, ``back1 > back2`` is registered beside ``back1`` and ``back2`` and ``b_over_a``
+       beside the sums, so no two 18-bit compares are in series.
+     - the peak scoring of every testbench run against the model at both grades, the ``peaks`` run among them; the
+       ``peak_pick`` group's routed slack at 9.0 ns (run record "Release 2.0 layout at 9.0 ns")
+   * - R45
+     - The planned queue gate superset leaves out the pop and the close token. Bank 0 holds W5 and W9 with no
+       push and ``pop`` high: the gates stay shut, ``valid`` shifts to 001 while entry 0 still holds W5, so W5
+       issues twice and W9's counts are lost. A close beat has no increment, so its token never enters the
+       queue and the buffer is never closed.
+     - high
+     - The enable is a superset of every load: an increment or a token in the beat register, or a pop that the
+       issue state allows (valid head, phase 0 or 1). The exact selects stay on the data inputs.
+     - ``make check-queue-gates``, which proves ``gate_superset`` and ``pop_in_may`` for every state, and its
+       self-test; the planted faults ``queue_gate_no_pop`` and ``queue_near_short`` (``pixels``) and
+       ``queue_gate_late`` (``worst``) in ``make bench-faults-selftest``; every run's buffer closes
+   * - R46
+     - The fallback "hit compare moved ahead, exact select kept" either keeps the failing path or breaks the
+       merge. The -0.500 ns path is the exact select itself (``b_word``, hit compare, select, count add). Hits
+       computed a cycle early point at the wrong entry after a pop, miss an entry allocated that cycle, and
+       pass a fit test that a merge in the cycle between makes wrap (14 + 1 + 1 = 16 in 4 bits).
+     - medium
+     - The early hit vector is to shift with a pop, the beat register's words are compared for a same-cycle
+       allocation, and the fit test allows for both lanes, all modelled in the bank pipeline model before any
+       RTL. The change is made only if a routed layout still fails on the queue entries' data paths.
+     - not made: the layout built at 9.0 ns meets the queue entries' data paths (run record "Release 2.0 layout at
+       9.0 ns"), so the change and its model were not needed
+   * - R47
+     - The 0.92 ns floor on the ready register's delay keeps less than 0.2 ns. The capture clock is derated
+       0.95 early, so d ns of delay buys 0.95 d: at 0.92 ns the slack is -0.714 + 0.874 = +0.160 ns, and
+       0.74 ns gives -0.011 ns.
+     - low
+     - The floor is (0.714 + 0.2) / 0.95 = 0.962 ns, rounded up to 0.97 ns, and the window is worked with the
+       delay cells derated.
+     - the ready register's window on the routed layout with extracted wires at 9.0 ns and 10 ns (run record
+       "Release 2.0 layout at 9.0 ns"); sign-off ``slack`` and ``clocks`` of both configurations; ``make
+       check-clocks``
+   * - R48
+     - The first form of ``take_back1`` in the specification's peak picker change left out ``have_back``. On
+       the first pair of a column (``pair_fresh`` high) with a stale ``back1`` of 7 and ``early_sum`` of 6,
+       release 1.3 keeps ``early_sum`` while that form loads 7 and a start of 511. No column result changes,
+       because ``early_valid`` is low there, but the registers differ in 448 of 2,048 cases of a small model.
+     - medium
+     - ``take_back1 = have_back & (take_back2 ? back_over : back1 > early_sum)``.
+     - the peak scoring of every testbench run against the model at both grades, the ``peaks`` run among them; the
+       ``peak_pick`` group's routed slack at 9.0 ns (run record "Release 2.0 layout at 9.0 ns")
+   * - R49
+     - The peak picker change moves returns by up to a cycle at the pins, so the proof against release 1.3's
+       function can no longer pass, and the specification named no other proof.
+     - medium
+     - The specification says that the frozen proof no longer holds for ``peak_pick``. The testbench's peak
+       runs score every column against the model at both grades, and the netlists are proved equal to the
+       release 2.0 RTL.
+     - ``make equivalence`` (the netlists against the release 2.0 RTL, in CI); the peak scoring of every
+       testbench run at both grades
+   * - R50
+     - The queue gate change breaks the planted fault ``queue_gate_late``, whose edit matches the old enable's
+       text, and the plan's fault without the pop term stood in no list.
+     - medium
+     - ``queue_gate_late`` plants the late merge on the new enable (``near`` from the cycle before's
+       ``valid``), and the faults without the pop term and without ``valid[i-2]`` are added.
+     - ``make bench-faults-selftest`` (five faults, in CI)
+   * - R51
+     - No power estimate was given for the added flip-flops and the higher gate duty, about 1.5 to 2 mW
+       against 3.7 mW of room under the 111 MHz grade's 118 mW goal.
+     - medium
+     - The collars' check registers take a clock gate on ``bist.en``. Power is measured at the workload in
+       both grades' sign-off runs.
+     - sign-off ``goals`` of both configurations (power at the workload)
+   * - R52
+     - The specification said that the drain grows by the peak picker's latency. The buffer is freed at the
+       drain's end whatever ``done`` does, so the drain does not grow, and only the returns and the next take
+       come up to one cycle later.
+     - low
+     - The text was corrected.
+     - the ``drain_cycles`` figure of both grades' bench runs
+   * - R53
+     - The specification left out the peak picker's gate split and what clears ``start_a``. Taken literally,
+       ``start_a`` would add 2 to 510 on a column's first pair instead of clearing.
+     - low
+     - The sums, ``b_over_a`` and ``start_a`` load through a new gate on today's ``pair_valid``, ``start_a``
+       clears on today's ``pair_fresh``, and the pair flags take one more register each.
+     - the peak scoring of every testbench run against the model at both grades, the ``peaks`` run among them; the
+       ``peak_pick`` group's routed slack at 9.0 ns (run record "Release 2.0 layout at 9.0 ns")
+   * - R54
+     - The ready register's floor was given as 0.97 ns where the arithmetic gives 0.962 ns, and nothing bounded
+       the delay from above although everything that ``ready_q`` drives launches that much later.
+     - low
+     - The floor is 0.962 ns rounded up to 0.97 ns, and the outgoing paths' slack bounds the delay from above.
+     - the ready register's window on the routed layout with extracted wires at 9.0 ns and 10 ns (run record
+       "Release 2.0 layout at 9.0 ns"); sign-off ``slack`` and ``clocks`` of both configurations; ``make
+       check-clocks``
+   * - R55
+     - The formal claim for the queue gates could not be tested as written: the project had no formal target,
+       and ``gate_superset`` fails in ``bank_queue`` alone because ``pop`` is a free input there.
+     - low
+     - ``gate_superset`` is proved with ``pop`` implying ``pop_may`` assumed, and ``pop_in_may`` in
+       ``hist_bank`` discharges it.
+     - ``make check-queue-gates`` and ``make check-queue-gates-selftest`` (in CI)
+   * - R56
+     - Wording: ``push_token`` is one bit shared by all banks, the collars add 144 flip-flops net rather than
+       160, area recovery is not a failing group, and the -0.242 ns belongs to ``facet_correct`` alone.
+     - low
+     - The text was corrected.
+     - -
