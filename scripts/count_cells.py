@@ -6,7 +6,8 @@ Each component of the DEF gets one origin, by its master and its name:
   physical      fill, decap, antenna diodes, pad fillers, corners and bond pads
   spares        the spare groups and their ties (spare_*)
   scan          lockup latches and their ties (scan_lockup*)
-  clock tree    the tree builder's buffers and inverters (clkbuf*, clkinv*, clkload*)
+  clock tree    the tree builder's buffers and inverters (clkbuf*, clkinv*, clkload*), and the delay cells on
+                the ready register's clock branch (ready_delay*)
   hold          hold repair (hold*)
   repair        setup and design repair (rebuffer*, fanout*, load_slew*, max_cap*, remap*, split*, clone*)
   ties          every other tie cell
@@ -32,7 +33,7 @@ DIODE_MASTER = "sg13g2_antennanp"
 NAME_ORIGINS = [
     (re.compile(r"^spare_"), "spares"),
     (re.compile(r"^scan_lockup"), "scan"),
-    (re.compile(r"^clk(buf|inv|load)"), "clock tree"),
+    (re.compile(r"^(clk(buf|inv|load)|ready_delay)"), "clock tree"),
     (re.compile(r"^hold\d"), "hold"),
     (re.compile(r"^(rebuffer|fanout|fanout_tree|load_slew|max_cap|remap|split|clone)\d"), "repair"),
 ]

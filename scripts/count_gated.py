@@ -12,7 +12,9 @@ import sys
 
 REGISTER = re.compile(r"^sg13g2_s?df\w*$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
+# The delay cells pass the clock to the ready register, which takes it late on a branch of its own.
 PASS_THROUGH = {re.compile(r"^sg13g2_buf_\d+$"): ("A",), re.compile(r"^sg13g2_inv_\d+$"): ("A",),
+                re.compile(r"^sg13g2_dlygate4sd\d_\d+$"): ("A",),
                 re.compile(r"^sg13g2_mux2_\d+$"): ("A0", "A1"), re.compile(r"^sg13g2_IOPadIn\w*$"): ("pad",)}
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 SMALL_GATE = 8                      # a gate that serves fewer registers costs more than it saves
