@@ -42,11 +42,18 @@ model:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv. SIGNOFF_JOBS sets the sign-off run's cores
 # apart from the flow's THREADS; the layout comes out the same at any thread count.
 SIGNOFF_JOBS ?= $(THREADS)
+# The two configurations run side by side, each with half of SIGNOFF_JOBS, because most of each run is the
+# design rule check of the one GDS, much of which runs on one core.
 signoff: $(GRADE_111_DESIGN) finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest \
          report-ports report-repair report-sram
+	$(MAKE) --no-print-directory check-clocks report-ports report-sram REPORT_GRADE=100
 	$(MAKE) handoff
-	signoff run $(CONFIG) --out build/signoff/hummock -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	signoff run $(CONFIG_111) --out build/signoff/hummock_111 -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	@mkdir -p build/signoff
+	signoff run $(CONFIG) --out build/signoff/hummock -j $$(( ($(SIGNOFF_JOBS) + 1) / 2 )) $(SIGNOFF_ARGS) \
+	  > build/signoff/hummock.log 2>&1 & first=$$!; \
+	signoff run $(CONFIG_111) --out build/signoff/hummock_111 -j $$(( ($(SIGNOFF_JOBS) + 1) / 2 )) $(SIGNOFF_ARGS) \
+	  > build/signoff/hummock_111.log 2>&1; second=$$?; wait $$first; first=$$?; \
+	tail -3 build/signoff/hummock.log build/signoff/hummock_111.log; test $$first -eq 0 -a $$second -eq 0
 	$(MAKE) report-gate-duty
 
 # Enable duty and clock edges passed by each clock gate group, from the sign-off run's activity in the power

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 set handoff_dir $build_dir/handoff
+set grade_dir $handoff_dir/grade_$::env(GRADE)
 
 read_db $build_dir/final.odb
 set ::clock_tree_built 1
@@ -18,7 +19,7 @@ set source_size 10.0
 array set pad_master {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
 array set core_volts {slow 1.08 typ 1.2 fast 1.32}
 array set supply_volts [list VDD $core_volts($corner) VSS 0.0]
-file mkdir $handoff_dir/ir
+file mkdir $grade_dir/ir
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set shapes {}
@@ -27,7 +28,7 @@ foreach name {VDD VSS} {
       if {[$shape getTechLayer] eq $top_layer && ![$shape isVia]} { lappend shapes $shape }
     }
   }
-  set sources $handoff_dir/ir/${name}_sources.txt
+  set sources $grade_dir/ir/${name}_sources.txt
   set out [open $sources w]
   set pads 0
   foreach inst_term [$net getITerms] {
@@ -52,5 +53,5 @@ foreach name {VDD VSS} {
   close $out
   if {$pads == 0} { error "no $pad_master($name) on $name" }
   puts "IR $name sources $pads"
-  analyze_power_grid -net $name -vsrc $sources -voltage_file $handoff_dir/ir/${name}_voltage.csv
+  analyze_power_grid -net $name -vsrc $sources -voltage_file $grade_dir/ir/${name}_voltage.csv
 }

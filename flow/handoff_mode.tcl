@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set flow_dir [file dirname [info script]]
 set handoff_dir $build_dir/handoff
+set grade_dir $handoff_dir/grade_$::env(GRADE)
 set mode $::env(MODE)
 
 read_db $build_dir/final.odb
@@ -11,8 +12,8 @@ read_sdc $::env(SDC_FILE)
 # The constraints do not change with the corner, so they are written once, from the slow session and before the
 # clocks are propagated.
 if {$corner eq "slow"} {
-  file mkdir $handoff_dir/sdc
-  write_sdc -map_hpins $handoff_dir/sdc/hummock_$mode.sdc
+  file mkdir $grade_dir/sdc
+  write_sdc -map_hpins $grade_dir/sdc/hummock_$mode.sdc
 }
 
 # TIMING ON THE HAND-OFF PARASITICS
@@ -20,10 +21,10 @@ set_propagated_clock [all_clocks]
 source $flow_dir/wires.tcl
 read_spef $handoff_dir/spef/hummock_$corner.spef
 
-puts [format "TIMING final %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $mode $corner \
+puts [format "TIMING final grade %s %s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $::env(GRADE) $mode $corner \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
-file mkdir $handoff_dir/timing
-set report $handoff_dir/timing/hummock_${mode}_$corner.rpt
+file mkdir $grade_dir/timing
+set report $grade_dir/timing/hummock_${mode}_$corner.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
