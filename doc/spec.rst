@@ -176,6 +176,11 @@ multiplexers, 47,344 at medium effort in release 1.0). The specification's ceili
 of about 30,000 cells did not allow for the 64-entry link FIFO and the two facet caches being
 flip-flops, and the link FIFO and the facet correction alone now take 38% of the cells.
 
+Release 2.0's synthesis at 9.0 ns counts 38,079 cells with 8,226 registers, against 36,309 and 7,866 for
+release 1.3's function at the same period. The BIST collars' check registers add 144 registers net and about
+960 cells of pattern decode, since each collar now decodes its own expected word where synthesis had shared
+one decode. The peak pickers add 216 registers and about 560 cells, and the queue gates about 170 cells.
+
 The breakdown below comes from a second synthesis of release 1.1's RTL, before the clock gates, with the same libraries and
 constraints, in which every module is kept and optimized across its borders. It counts 49,810 cells,
 5% more than the flat synthesis, so each figure is a unit's share rather than its exact count in the
@@ -650,12 +655,13 @@ the peak pickers work through the whole window, and it keeps one facet, so the f
      - ``clk``
      - a facet strobe, a fill or a table write; the return of a host table read
      - 0
-   * - peak picker window and state, four banks
-     - 8
-     - 664
+   * - peak picker window, sums and state, four banks
+     - 12
+     - 868
      - ``clk``
-     - a word of read data arriving (its valid bit, up to the column hand-off)
-     - 98.6%
+     - a word of read data arriving (its valid bit, up to the column hand-off), and a cycle later for the
+       sums and the state
+     - 98.6% (release 1.3)
    * - peak picker previous words and peaks, four banks
      - 8
      - 344
@@ -666,8 +672,9 @@ the peak pickers work through the whole window, and it keeps one facet, so the f
      - 16
      - 464
      - ``clk``
-     - a place, a merge or a shift into that entry, or a close token
-     - 43.5%
+     - a superset of the entry's loads from registers: an increment for the bank within two places of a
+       valid entry, a close bit, or a pop that the bank's phase allows
+     - 43.5% (release 1.3, exact loads)
    * - bank pipeline slots, 4 x 2
      - 16
      - 216
@@ -693,6 +700,12 @@ the peak pickers work through the whole window, and it keeps one facet, so the f
      - ``clk``
      - the sequencer running or starting; a clear or a first mismatch
      - 0
+   * - BIST collar check fields
+     - 10
+     - 160
+     - ``clk``
+     - the BIST ports selected (``bist.en``)
+     - 0
    * - SRAM read data (from release 1.0)
      - 10
      - 560
@@ -700,8 +713,10 @@ the peak pickers work through the whole window, and it keeps one facet, so the f
      - a read two edges earlier
      - 49.6% in the banks, 2.8% in the return FIFO, 0 in the facet table
 
-The ten SRAM clock pins keep their own gates, opened by each access. In all 6,218 of the 7,866 registers (79%)
-are clocked through a gate (``make check-gated``, which fails below 60%).
+The ten SRAM clock pins keep their own gates, opened by each access. In release 2.0, 6,582 of the 8,226
+registers (80.0%) are clocked through one of 249 gates (``make check-gated``, which fails below 60%). Release
+1.3 had 6,218 of 7,866 (79%). The duty column is release 1.3's where a row changed, until ``make
+report-gate-duty`` reads release 2.0's power run.
 
 These stay on the free clock: the link receiver, the shot sequencer, the write crossbar and the return
 serializer, which load in most cycles; ``EVENTS_IN`` and the drop totals, which count in nearly every cycle;
