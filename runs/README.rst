@@ -209,3 +209,31 @@ produce the figure.
      - -
      - 854,591; 860,615 (spares included)
      - 2026-12-24-grade-111-trial
+   * - release 1.3's function with the 9.0 ns flow (commit 246eefc, ``GRADE=111``), no ready branch
+     - routed database, extracted
+     - -0.563 (``ret_ready`` into ``ready_q``, the only failing endpoint)
+     - -0.563
+     - +0.056
+     - not reported
+     - -
+     - -
+     - 2026-12-25-layout-at-9ns
+   * - the same with the ready register's branch (1.49 ns), the 0.3 ns SRAM lead and recovery kept off the
+       six groups (flow of commit 30cfe98)
+     - routed, ECO, filled database; sign-off ``--only timing`` at both grades
+     - +0.138 (+0.347 after the ECO)
+     - 0
+     - +0.054
+     - not reported
+     - -
+     - -
+     - 2026-12-25-layout-at-9ns
+   * - release 2.0 RTL (commit 3611154) with the same flow
+     - routed, ECO, filled database
+     - +0.009 (+0.249 after the ECO)
+     - 0
+     - +0.060
+     - not reported
+     - -
+     - 894,755 after the ECO
+     - 2026-12-25-layout-at-9ns
