@@ -181,6 +181,35 @@ configuration lists the outside pins of the output pads as exceptions with that 
 more than 5 pF on an output loses that margin and must be timed again. Clock uncertainty is 0.3 ns for
 setup and 0.05 ns for hold, with a 5% derate on cells and nets.
 
+Clocks by grade
+---------------
+
+Release 2.0 is one layout, sold as two grades that differ only in ``clk``. The grade is chosen on the board by
+the ``clk`` that it supplies, and nothing in the chip is set for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 100 MHz grade
+     - 111 MHz grade
+   * - ``clk``, and ``ret_clk`` forwarded from it
+     - 10 ns
+     - 9.0 ns
+   * - ``link_clk``, from the sensor
+     - 10 ns
+     - 10 ns
+   * - ``spi_sclk``
+     - 40 ns at least
+     - 40 ns at least
+   * - scan shift, ``clk`` and ``link_clk``
+     - 40 ns
+     - 40 ns
+
+``link_clk`` is asynchronous to ``clk`` in both grades, and at 111 MHz the two run at 10:9. The reset
+lengths are given against the slowest clock that each reset must clear (the Hummock-HIST interface, section
+Resets), so they are the same in ns in both grades.
+
 Link
 ----
 
@@ -202,11 +231,36 @@ The budgets count from the ``ret_clk`` rising edge at its pin.
      - at the chip's pins
      - receiver
    * - ``ret_data``, ``ret_valid``, ``ret_last``
-     - settle within 6.0 ns after the edge and change no earlier than the next edge
+     - settle within 6.0 ns after the edge (5.0 ns at 111 MHz) and change no earlier than the next edge
      - 4.0 ns setup and 0 ns hold, board skew included
    * - ``ret_ready``
      - arrives between 0 and 4.0 ns after the edge
      - its clock to output and both board delays within 4.0 ns
+
+The budgets are the same in ns in both grades, so the 111 MHz grade shortens only what is left of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the receiver
+     - 100 MHz grade
+     - 111 MHz grade
+   * - ``ret_data``, ``ret_valid``, ``ret_last`` valid after the ``ret_clk`` edge
+     - 6.0 ns
+     - 5.0 ns
+   * - setup and hold left to the receiver, board skew included
+     - 4.0 ns, 0 ns
+     - 4.0 ns, 0 ns
+   * - ``ret_ready`` due at the chip after the edge
+     - 4.0 ns
+     - 4.0 ns
+
+At 111 MHz the receiver must still meet the 4.0 ns ``ret_ready`` budget: its clock to output and both board
+delays, although the period is 1.0 ns shorter. The chip keeps its side by taking ``ret_ready`` into a register
+whose clock is delayed by about 1.5 ns (never less than 0.97 ns at the slow corner), so it needs nothing more
+of the receiver. The grant rule does not change: ``ret_ready`` high at edge n lets ``ret_valid`` rise for edge
+n + 2. A receiver built for 100 MHz serves the 111 MHz grade if it meets its own setup at 9.0 ns with the data
+valid 5.0 ns after the edge.
 
 The ``ret_ready`` round trip is the tightest budget on the board. ``ret_clk`` and ``ret_ready`` should be
 routed short, and the receiver should drive ``ret_ready`` straight from a register. The receiver has
