@@ -87,7 +87,12 @@ global_route -start_incremental
 if {$repair eq "setup"} {
   set port_nets [get_nets -of_objects [concat [all_inputs] [all_outputs]]]
   set_dont_touch $port_nets
+  # The test inputs are constant under case analysis, which leaves their nets without a slew, and sign-off's
+  # slew check still judges them (test_mode's pad reached 1.36 ns into six scan output muxes across the die).
+  # Design repair therefore runs with them free, and their case analysis is restored for the timing repair.
+  unset_case_analysis [get_ports {test_mode scan_en}]
   repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
   repair_timing -setup -setup_margin $margin -skip_pin_swap
   unset_dont_touch $port_nets
 } else {
