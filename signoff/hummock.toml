@@ -34,17 +34,21 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Each mode names its grade, because the layout flow exports GRADE=111 to every command that make runs.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "100" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "100" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+vars = { GRADE = "100" }
 
 [[timing.macro_pin]]
 name = ["u_pad_ret_*/pad", "u_pad_spi_miso/pad"]
