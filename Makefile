@@ -53,7 +53,7 @@ signoff: $(GRADE_111_DESIGN) finish checks check-clocks check-decap check-spares
 	  > build/signoff/hummock.log 2>&1 & first=$$!; \
 	signoff run $(CONFIG_111) --out build/signoff/hummock_111 -j $$(( ($(SIGNOFF_JOBS) + 1) / 2 )) $(SIGNOFF_ARGS) \
 	  > build/signoff/hummock_111.log 2>&1; second=$$?; wait $$first; first=$$?; \
-	tail -3 build/signoff/hummock.log build/signoff/hummock_111.log; test $$first -eq 0 -a $$second -eq 0
+	tail -n 3 build/signoff/hummock.log build/signoff/hummock_111.log; test $$first -eq 0 -a $$second -eq 0
 	@case "$(SIGNOFF_ARGS)" in *--record*) for name in hummock hummock_111; do grep -q "^$$name," runs/signoff.csv \
 	  || { echo "runs/signoff.csv holds no figures of $$name"; exit 1; }; done;; esac
 	$(MAKE) report-gate-duty
