@@ -237,3 +237,31 @@ produce the figure.
      - -
      - 894,755 after the ECO
      - 2026-12-25-layout-at-9ns
+   * - first record run of release 2.0 from a clean checkout (commit c7b9179)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +0.345 (both configurations, read at 9.0 ns)
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none (DRC and LVS passed in ``hummock``)
+     - 894,755
+     - 2026-12-25-release-2.0-signoff: SIGNOFF FAIL (``test_mode`` pad slew 1.36 ns; ``hummock`` timed at 9.0 ns;
+       the 111 MHz run killed for memory)
+   * - record run of release 2.0 from a clean checkout (commit ad16eaa)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.345 at 10 ns; +0.345 at 9.0 ns
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS for ``hummock`` and ``hummock_111``
+     - 895,171
+     - 2026-12-25-release-2.0-signoff, runs/signoff.csv
+   * - release run of release 2.0 from a clean checkout (commit 492563f)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.345 at 10 ns; +0.345 at 9.0 ns
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release for both, record 20 of 20
+     - 895,171
+     - 2026-12-25-release-2.0-signoff
