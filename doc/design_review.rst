@@ -376,7 +376,7 @@ testbench's ``+test=`` argument.
      - low
      - Power is a goal of each grade's configuration (106 mW at 100 MHz, 118 mW at 111 MHz), and the two
        locked limits files differ only in ``clk``.
-     - sign-off ``goals`` of both configurations, at the grade's first full sign-off run (not run yet);
+     - sign-off ``goals`` of both configurations (101.96 mW and 103.46 mW in release 2.0's record run);
        ``signoff lock`` in CI compares both limits files
    * - R43
      - The delayed ``ret_ready`` register meets the skew script and the scan path. Its clock is at least
@@ -386,7 +386,8 @@ testbench's ``+test=`` argument.
      - The skew check is to read the list of registers clocked apart for pin timing and report that register
        against its own window, and hold repair holds its scan input. Release 2.0 makes both (R47). The window
        was first measured in the trial at 9.0 ns (run record "Trial placement at 9.0 ns").
-     - the clock check; sign-off ``slack`` hold in ``shift`` at both corners (neither run on the grade yet)
+     - the clock check, which reads ``[[timing.offset]]``; sign-off ``slack`` hold in ``shift`` at both corners
+       (+0.048 ns fast, +0.203 ns slow in release 2.0's record run)
    * - R44
      - A register after the buffer and word select misses most of the failing ``peak_pick`` paths. The routed
        failures start at ``value_a``, ``half`` and ``back2``. ``back2 > early_sum``, the ``early_b_sum``

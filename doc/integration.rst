@@ -511,10 +511,11 @@ The tester must keep to these rules.
 Power
 -----
 
-The figures below come from release 1.2's record run (run record "Register clock gating (release 1.2)").
-Power is taken at the typical corner in the functional mode, over the 18.0 us window of the sustained
-workload. That workload keeps the link at two events a cycle over all columns while the previous pixel drains,
-as the Hummock-HIST specification, section Power, describes.
+The figures below come from release 1.2's record run (run record "Register clock gating (release 1.2)") and
+release 2.0's record run at each grade (run record "Release 2.0 sign-off"). Power is taken at the typical
+corner in the functional mode, over the 18.0 us window of the sustained workload. That workload keeps the
+link at two events a link cycle over all columns while the previous pixel drains, as the Hummock-HIST
+specification, section Power, describes.
 
 .. list-table::
    :header-rows: 1
@@ -522,33 +523,52 @@ as the Hummock-HIST specification, section Power, describes.
    * - figure
      - release 1.1
      - release 1.2
-   * - total power
+     - release 2.0, 100 MHz
+     - release 2.0, 111 MHz
+   * - total power (goal)
      - 120.7 mW
      - 102.8 mW
+     - 102.0 mW (106)
+     - 103.5 mW (118)
    * - SRAMs
      - 62.8 mW
      - 62.8 mW
+     - 62.8 mW
+     - 61.3 mW
    * - registers
      - 31.6 mW
      - 17.2 mW
+     - 18.3 mW
+     - 19.4 mW
    * - clock trees and clock gates
      - 12.7 mW
      - 9.9 mW
+     - 8.0 mW
+     - 8.6 mW
    * - pads
      - 8.5 mW
      - 8.5 mW
+     - 8.5 mW
+     - 9.5 mW
    * - other logic
      - 5.1 mW
      - 4.5 mW
+     - 4.4 mW
+     - 4.7 mW
    * - static drop, VDD
      - 16.1 mV (1.34%)
      - 13.1 mV (1.09%)
+     - 14.3 mV (1.19%) on the worse rail
+     - 14.8 mV (1.23%) on the worse rail
    * - static drop, VSS
      - 12.3 mV (1.02%)
      - 10.0 mV (0.83%)
+     - at most the above
+     - at most the above
 
-The 111 MHz grade has not been laid out and measured yet. Its goal is 118 mW at this workload, against
-106 mW for the 100 MHz grade, since the dynamic part scales with the core clock.
+The SRAM accesses, which take most of the power, follow the link's events, and the link runs at 10 ns in both
+grades. At 111 MHz only the clocked part grows, and the total rises by 1.5 mW. Release 2.0's sign-off gives
+the worse rail's drop alone.
 
 The specification's limit on static drop is 1.6% per rail at this workload. The drop is computed with
 ideal supplies at the six VDD and six VSS pads and leaves out the pads' own current. IOVDD and IOVSS were

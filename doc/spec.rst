@@ -408,8 +408,9 @@ every tenth link period holds two ``clk`` edges.
 
 The bank frame stays at four cycles in both grades. At link peak the sensor sends two events a link
 cycle, which is 1.8 events a core cycle at 111 MHz, and four banks with two increments a frame take
-2.0. Power scales with the core clock: release 1.3 used 102.85 mW at 100 MHz, so about 114.3 mW is
-expected at 111 MHz before any added repair.
+2.0. The plan expected power to scale with the core clock, about 114.3 mW at 111 MHz from release 1.3's
+102.85 mW. Release 2.0 measured 103.46 mW at 111 MHz and 101.96 mW at 100 MHz, because the SRAM accesses,
+most of the power, follow the link's events, whose rate is the same in both grades.
 
 One layout is signed off twice, under the specification's limits with ``clk`` at 10 ns and under the
 grade's with ``clk`` at 9.0 ns. Each grade has its own design description, bench clocks and power
