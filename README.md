@@ -4,109 +4,100 @@ Hummock-HIST is the receive processor of an industrial polygon-mirror lidar. It 
 from a 32-pixel SPAD line sensor on a two-lane 100 MHz link, corrects them for the mirror facet,
 builds a 32 x 512 range histogram for every pixel of the scan in eight 1024 x 64 SRAMs, and returns
 the two strongest three-bin peaks of every column on an 8-bit forwarded-clock port. A host controls
-it over SPI. It is one flat die in IHP SG13G2 with 77 pads and ten SRAMs, sold in two speed grades:
-`clk` at 100 MHz and at 111 MHz.
+it over SPI. It is one flat die in IHP SG13G2 with 77 pads and ten SRAMs, sold in two speed grades
+from one layout: `clk` at 100 MHz and at 111 MHz.
 
-![Release 1.3 ECO nets](doc/figures/eco-1.3.png)
+![Release 2.0 layout](doc/figures/layout.png)
 
-Release 1.3's nets over the cells around the spares it took, from the record run of commit 9a1d38a
-(`runs/2026-12-24-status-bit-eco.rst`): the return FIFO's `free` flops at the lower right, the serializer's
-state flops at the upper right, the SPI target's address flops and the register file's `read_data[7]` at the
-upper left. The whole die is in `doc/figures/layout.png` (release 1.2).
+Release 2.0's routed die, drawn from the layout of commit 3611154 built with the flow of commit 30cfe98
+(`runs/2026-12-25-layout-at-9ns.rst`), before the ECO stage's test input repair of the record run. The
+eight bank SRAMs stand in two columns with the logic in the channel between them, the return FIFO's SRAM
+at the top, and the keep-out at the upper right.
 
-**Release 1.3 is the signed-off release (commit 8068f31).** Its release run from a clean checkout of 8068f31
-gave SIGNOFF PASS for release 1.2 and for the ECO with nothing pending (`doc/release-1.3.rst`). Release 1.3
-added `STATUS` bit 7, the return FIFO short of room for a pixel, to release 1.2 as a metal-only ECO.
+**Release 2.0 is commit 492563f**, one layout built with `clk` at 9.0 ns and signed off under both grades
+(`doc/release-2.0.rst`). The record run of commit ad16eaa from a clean checkout gave SIGNOFF PASS for
+`hummock` (10 ns) and `hummock_111` (9.0 ns) (`runs/2026-12-25-release-2.0-signoff.rst`). The release run
+of commit 492563f from a clean checkout gave SIGNOFF PASS for both with nothing pending.
+Release 1.3 (commit 8068f31) was the release before.
 
-**The head is not signed off.** It holds release 1.3's function as source (`STATUS` bit 7 in `rtl/` and the
-testbench's scoring of it in `tb/`) and prepares release 2.0, the 111 MHz grade: `clk` at 9.0 ns with the
-link at the sensor's 10 ns, one layout signed off under both grades (`doc/spec.rst`, section Speed grades).
-The testbench runs at both grades' clocks (`runs/2026-12-24-grade-111-bench.rst`) and is locked for the
-timing work. A trial at 9.0 ns (`runs/2026-12-24-grade-111-trial.rst`) shows where the period is short. No
-layout of the head has been routed or signed off.
+**Rebuilding.** `make signoff` rebuilds the layout from the sources and signs it off under both grades.
+Release 1.3 is rebuilt by `make signoff` in a checkout of commit 8068f31 (that commit's README). A shallow
+clone needs `git fetch --unshallow` first.
 
-**Rebuilding release 1.3.** Check out commit 8068f31 and run `make signoff` there. It rebuilds release 1.2
-from its sources, applies the ECO patches and the metal-only stage, and signs off both (that commit's
-README). A shallow clone needs `git fetch --unshallow` first.
-
-**RTL.** Synthesis at high effort gave 36,595 cells for the head at 10 ns and 36,309 at 9.0 ns. The outline is
-frozen at numbers derived from release 1.0's synthesis (the plan, section Floorplan). An RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+**RTL.** Synthesis at high effort gives 38,079 cells with 8,226 registers at 9.0 ns. The outline is frozen
+at numbers derived from release 1.0's synthesis (the plan, section Floorplan). An RTL change needs a reason
+from a report, a review or a failing test, named in its commit. Release 2.0's three RTL changes and the
+groups of the 9.0 ns trial that called for them are in `doc/release-2.0.rst`.
 
 ## Targets and results
 
-The signed-off column is release 1.3's record run of commit 9a1d38a (`runs/signoff.csv`, configuration
-`hummock_eco`). The head's column comes from the bench checks and mutant run of the testbench of commit
-0a87942 (`runs/2026-12-24-grade-111-bench.rst`), from the 9.0 ns trial of commit fe25764 with the flow of
-commit 406d02c at global route, and from release 1.3's routed layout timed at 9.0 ns
-(`runs/2026-12-24-grade-111-trial.rst`). "Bench" is the sign-off bench check of
-the twelve testbench runs.
+Both grades' columns come from the record run of commit ad16eaa (`runs/signoff.csv`), with the gating
+figures from the flow's reports in the same run. The `ret_ready` figures are the flow's, on the same routed
+layout before its ECO stage (`runs/2026-12-25-layout-at-9ns.rst`).
 
-| target | specification | release 1.3 (signed off) | head, 111 MHz grade |
-|---|---|---|---|
-| Core clock, slow corner, OCV, setup | 10 ns; 9.0 ns for the grade; slack >= 0 | +0.297 ns | -0.504 ns at global route (only `ret_ready`); -0.714 ns on release 1.3's routed layout |
-| Hold, 50 ps uncertainty | slack >= 0 | +0.047 ns | +0.028 ns at global route |
-| Clock gating checks | slack >= 0 | +0.677 ns setup, +0.224 ns hold | +1.050 ns, +0.268 ns at global route |
-| Shot retired, buffer drained | <= 300, <= 2,400 cycles | 271, 2,048 cycles | 271, 2,048 cycles (bench at 9.0 and 10 ns) |
-| Events lost at link peak | 0 | 0 | 0 (bench at 9.0 and 10 ns) |
-| Power at the workload | 100 MHz: <= 106 mW; 111 MHz: <= 118 mW | 102.85 mW | not measured |
-| Die area | <= 7,407,200 um2 | 7,407,107 um2 | same outline |
-| Static IR drop at the workload | <= 1.6% per rail | 1.09% worst rail | not measured |
-| Clock skew, insertion (slow) | check limits | clk 0.262 ns, 2.393 ns | 0.091 ns skew at global route |
-| Spare gates left | 2% of instances, 150 um reach | 1,100 free (2.39%), within 122.4 um | not measured |
-| DRC, LVS, antenna, density | clean | passed | not run |
-| Scan, BIST fault classes | 8 equal chains; all caught | 983 to 984 flops; 8 classes | checked in CI at placement |
-| RTL coverage | 90% lines and branches | 99.6% and 98.7% | 99.6% and 98.7% on `hummock` (CI of commit a8ab009); not measured on `hummock_111` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 on `hummock` with the added phases |
+| target | specification | release 1.3 | 2.0 at 100 MHz | 2.0 at 111 MHz |
+|---|---|---|---|---|
+| Setup, slow corner, OCV | slack >= 0 at 10 ns and 9.0 ns | +0.297 ns | +1.345 ns | +0.345 ns |
+| Hold, 50 ps uncertainty | slack >= 0 | +0.047 ns | +0.048 ns | +0.048 ns |
+| Clock gating checks | slack >= 0 | +0.677, +0.224 ns | +1.794, +0.244 ns | +0.794, +0.244 ns |
+| `ret_ready` round trip | slack >= 0 | -0.714 ns timed at 9.0 ns | +1.799 ns | +0.799 ns |
+| Shot retired, buffer drained, events lost | <= 300, <= 2,400 cycles, 0 | 271, 2,048, 0 | 271, 2,048, 0 | 271, 2,048, 0 |
+| Power at the workload | <= 106 mW; <= 118 mW | 102.85 mW | 101.96 mW | 103.46 mW |
+| Static IR drop, worst rail | <= 1.6% | 1.09% | 1.19% | 1.23% |
+| Die area | <= 7,407,200 um2 | 7,407,107 um2 | 7,407,107 um2 | same |
+| Decap cover; spares | >= 75%; 2% within 150 um | 93.0%; 2.39% | 91.2%; 2.38%, 123.0 um | same |
+| Scan chains; BIST fault classes | 8 equal; every class | 983-984; 8 | 1,028-1,029; 8 | same |
+| Mutants; control mutants | >= 26 of 30; >= 14 of 20 | 27; 19 | 27; 19 | 27; 19 |
+| Coverage, lines and branches | >= 90% | 99.6%, 98.7% | 99.6%, 98.7% | 99.6%, 98.7% |
+| DRC, LVS, antenna, density | clean | passed | passed | passed |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: the function checks, the 111 MHz grade's bench, the flow to global placement, placed timing, equivalence, early sign-off, and the project's own checks and self-tests |
-| `make signoff` | the layout to the filled GDS, the own checks and hand-off views, and sign-off under both grades |
-| `make ... BUILD_DIR=build/grade_111 GRADE=111` | any stage or report at the 111 MHz grade's core period, in a folder of its own |
-| `make groute`, `make report-trial` | global routing alone, and the trial report of a stage before routing |
-| `make handoff` | the hand-off views, with their read-back |
+| `make test` | what CI runs: the function checks, the 111 MHz grade's bench, the flow to global placement, placed timing, equivalence, early sign-off under both grades, and the project's own checks, proofs and self-tests |
+| `make signoff` | the layout at 9.0 ns to the filled GDS, the own checks at both grades, the hand-off views, and sign-off under both grades |
+| `make ... BUILD_DIR=build/grade_100 GRADE=100` | any stage at the 100 MHz grade's period, in a folder of its own |
+| `make report-trial TRIAL_STAGE=route` | slack by unit and group, the `ret_ready` window, SRAM paths and gates of a stage |
+| `make report-ports`, `make report-sram`, `make check-clocks` | worst paths at each port and gate, SRAM paths, clock skew; `REPORT_GRADE=100` reads the layout at 10 ns |
+| `make handoff` | the hand-off views of the layout and of each grade, with their read-back |
+| `make check-queue-gates` | the proofs that each bank queue entry's gate is open whenever it loads |
 | `make model` | the two Murphi models (needs Debian's `rumur`) |
-| `make report-ports`, `make report-sram` | worst paths at each port and clock gate, and into and out of the SRAMs |
-| `make equivalence-frozen` | the netlists against release 1.3's function as source |
+| `make equivalence-frozen` | the netlists against release 2.0's function |
 
 The project needs the `signoff` command, which is its sign-off; only SIGNOFF PASS is signed off. The
 synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are
 described in `tools/README.rst`. The layout, picture and read-back scripts also use OpenROAD, OpenSTA
-and KLayout, and the checks Python 3. `build/` holds every generated file and is never committed. The flow
-restarts from the stage whose inputs changed.
+and KLayout, the queue gate proofs SymbiYosys with Yices, and the checks Python 3. `build/` holds every
+generated file and is never committed. The flow restarts from the stage whose inputs changed.
 
 ## Documents
 
-- `doc/spec.rst`: the plan, with units, budgets, memories, clocks, test, floorplan and size
+- `doc/spec.rst`: the plan, with units, budgets, memories, clocks, speed grades, test, floorplan and size
 - `doc/interface.rst`: ports, formats, SPI, registers, resets and the outcome where requests meet
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
-- `doc/integration.rst`: board and host notes
-- `doc/release-1.0.rst` to `doc/release-1.3.rst`: what each release contains and its verdict
+- `doc/integration.rst`: board and host notes, with each grade's clocks
+- `doc/release-1.0.rst` to `doc/release-2.0.rst`: what each release contains and its verdict
 - `runs/`: the run table and records
 - `murphi/README.rst`: what the protocol models check and the rules they fixed
 
 ## Status
 
-Closed: releases 1.1, 1.2 and 1.3 (record and release runs SIGNOFF PASS; release 1.3 at commit 8068f31).
-`signoff/pending` is empty. At the head, `signoff run --only lock,design,bench` passes for `hummock` and
-`hummock_111`.
+Closed: releases 1.1 to 1.3 and 2.0 (record runs SIGNOFF PASS; see each release note). `signoff/pending`
+is empty.
 
-Left open:
+Left open (details in `doc/release-2.0.rst`):
 
-- The 111 MHz grade's timing: on release 1.3's routed layout at 9.0 ns, 169 endpoints fail (`ret_ready`
-  -0.714 ns, the bank queue entries and their gates, the BIST collar compares, `peak_pick`,
-  `facet_correct`), and the trial at global route fails only at `ret_ready` (-0.504 ns).
 - Two planted faults escape the testbench (`make bench-faults-missed`): the link FIFO accepting during a
-  clear, and a return port reset that cuts a return at once. No return port reset in the bench meets a
-  return in progress.
-- Synthesis's own clock gate inference gives no gate on the whole chip (`tools/README.rst`), so the gates
-  are written into the RTL.
-- The link FIFO's clock gates are not placed by their registers, which are spread by bit over the FIFO.
-- Release 1.1's target of at most 6,000 repair cells was missed (7,601); release 1.2 has 6,886.
+  clear, and a return port reset that cuts a return at once.
+- The planted fault `queue_gate_late` no longer plants review case 23's late merge under the new gate enable.
+- The proof against release 1.3's function no longer holds after the peak picker's change; the frozen proof
+  now takes release 2.0's RTL.
+- The ready register's delay (1.49 ns) is not centred in its routed window (about 1.78 ns would be).
+- The two sign-off runs side by side need about 25 GB; nothing else may run beside them.
+- `make model` wants one error in a bad case, and the checker reports two at 3 threads.
+- Synthesis's own clock gate inference gives no gate on the whole chip (`tools/README.rst`).
+- Release 1.1's target of at most 6,000 repair cells is missed (6,880 repair and hold cells).
 - The timing models leave out the crossing bounds given with `-through` or `-to`.
 - The fill covers the keep-out, which holds no cells, wires or straps.
-- Synthesis still reads the platform's I/O Liberty, which differs from the kit's in the pads' input load.
 - Mutants 17, 23 and 24 and control 96 of the default draw survive (`runs/2026-12-24-testbench-release.rst`).
