@@ -9,9 +9,10 @@ die, its outline, pads, SRAMs, keep-out and pin-out are unchanged, so a board bu
 either grade.
 
 **Release 2.0 is commit 492563f.** The record run of commit ad16eaa from a clean checkout gave SIGNOFF PASS
-for ``hummock`` and ``hummock_111``, with the project's own checks passing at both grades. The release run, ``make signoff`` with ``--release`` from a clean checkout of commit 492563f, gave SIGNOFF
-PASS for both configurations with the record check's 20 figures within 2% and nothing pending.
-Release 1.3 stays rebuildable from commit 8068f31.
+for ``hummock`` and ``hummock_111``, with the project's own checks passing at both grades. The release run,
+``make signoff`` with ``--release`` from a clean checkout of commit 492563f, gave SIGNOFF PASS for both
+configurations with the record check's 20 figures within 2% and nothing pending. Release 1.3 is rebuilt from
+commit 8068f31 by that commit's ``make signoff``, which was not run again for release 2.0.
 
 The RTL changes
 ---------------
@@ -65,7 +66,7 @@ The layout
 
 The flow builds with ``GRADE=111`` (9.0 ns). After the clock tree, three delay cells (1.49 ns at the slow
 corner by placement estimate) go between the ready register and its leaf net, and no later step may touch
-them. They are listed under ``[[timing.offset]]`` in both configurations, and the project's clock check
+them. The register is listed under ``[[timing.offset]]`` in both configurations, and the project's clock check
 judges that register against its own window (0.97 to 2.2 ns late at the slow corner). Area recovery after the
 tree leaves the paths into the six groups alone. The SRAM clock lead went from 0.4 to 0.3 ns, so that the
 writes into the SRAMs keep margin at 9.0 ns. The last setup misses are repaired by the ECO stage on the
