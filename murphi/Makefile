@@ -49,9 +49,10 @@ $(BUILD)/%.pass: $(BUILD)/% FORCE
 	fi
 
 # BAD CASES
-# A case is a sed script that breaks one rule of a model. The checker must
-# report an error on it, so a case that passes, or leaves the model unchanged,
-# fails the target.
+# A case is a sed script that breaks one rule of a model, with the error that the checker must report on it in a
+# line "# expect: TEXT". The checker's threads may each find an error before it stops, and it traces only some of
+# them, so every traced error must be the expected one, whatever the count. A case that passes, reports another error or leaves the
+# model unchanged fails the target.
 $(BUILD)/ownership_first_closed.m: ownership.m
 $(BUILD)/bank_pipe_word_match.m: bank_pipe.m
 $(BUILD)/bank_pipe_no_hold.m: bank_pipe.m
@@ -60,15 +61,19 @@ $(BUILD)/%.m: $(CASES)/%.sed | $(BUILD)
 	sed -f $< $(filter %.m,$^) > $@
 	! cmp -s $@ $(filter %.m,$^)
 
-$(BUILD)/%.fail: $(BUILD)/% FORCE
+$(BUILD)/%.fail: $(BUILD)/% $(CASES)/%.sed FORCE
 	@echo "bad case $*"
 	@rm -f $@
-	@timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
-	sed -n '/error trace for the error/,+2p' $(BUILD)/$*.log | tail -1; \
-	if [ $$status -eq 1 ] && grep -q "1 error(s) found" $(BUILD)/$*.log; then \
-	  echo "	error found as required"; touch $@; \
+	@expect=$$(sed -n 's/^# expect: //p' $(CASES)/$*.sed); \
+	if [ -z "$$expect" ]; then echo "	FAIL, $(CASES)/$*.sed names no expected error"; exit 1; fi; \
+	timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; status=$$?; \
+	sed -n '/error trace for the error/{n;n;p}' $(BUILD)/$*.log > $(BUILD)/$*.errors; \
+	sed 's/^/	/' $(BUILD)/$*.errors; \
+	reported=$$(wc -l < $(BUILD)/$*.errors); others=$$(grep -cvF "$$expect" $(BUILD)/$*.errors); \
+	if [ $$status -eq 1 ] && [ $$reported -ge 1 ] && [ $$others -eq 0 ]; then \
+	  echo "	$$(sed -n 's/^	\([0-9]*\) error(s) found.*/\1/p' $(BUILD)/$*.log) error(s) found, $$reported traced, each the expected one"; touch $@; \
 	else \
-	  echo "	FAIL, no error reported (exit $$status, log $(BUILD)/$*.log)"; exit 1; \
+	  echo "	FAIL, expected only \"$$expect\" (exit $$status, $$reported reported, $$others other, log $(BUILD)/$*.log)"; exit 1; \
 	fi
 
 clean:

@@ -1,1 +1,2 @@
+# expect: invariant "no increment lost or doubled" failed
 s/^  MATCH_TAG: true;/  MATCH_TAG: false;/
