@@ -35,21 +35,3 @@ hummock_111,setup_slack_ns,0.345413
 hummock_111,synth_cells,38049
 hummock_111,timed_endpoints,68743
 hummock_111,wire_length_um,3.51787e+06
-hummock_eco,bench_drain_cycles,2048
-hummock_eco,bench_peak_lost_events,0
-hummock_eco,bench_shot_cycles,271
-hummock_eco,bench_window_end_ns,111993
-hummock_eco,bench_window_start_ns,93989
-hummock_eco,cell_area_um2,880436
-hummock_eco,core_area_um2,3.98146e+06
-hummock_eco,die_area_um2,7.40711e+06
-hummock_eco,excepted_endpoints,11104
-hummock_eco,exceptions,17
-hummock_eco,hold_slack_ns,0.047264
-hummock_eco,max_delays_ns,50
-hummock_eco,period_ns,10
-hummock_eco,power_mw,102.852
-hummock_eco,setup_slack_ns,0.296668
-hummock_eco,synth_cells,36652
-hummock_eco,timed_endpoints,65707
-hummock_eco,wire_length_um,3.50589e+06
