@@ -67,6 +67,7 @@ top.insert(pya.CellInstArray(fill.cell_index(), pya.Trans()))
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 print(f"FILL activ {counts[ACTIV_FILL]} squares, gatpoly {counts[GATPOLY_FILL]} squares, "
       f"area {area.area() * dbu * dbu:.0f} um2")

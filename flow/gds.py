@@ -32,5 +32,6 @@ if empty:
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(out, options)
 print(f"GDS top {top.name} cells {len(list(top.called_cells()))} written to {out}")

@@ -175,5 +175,6 @@ top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(output, options)
 print(f"FILL done in {time.time() - start:.0f} s")
