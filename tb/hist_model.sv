@@ -539,6 +539,12 @@ package hist_model_pkg;
       expect_header = 1;
     endfunction
 
+    // Return port reset met with ret_ready high: the return under way must have ended in full.
+    function void return_reset_whole();
+      if (return_open) error("return cut short by a return port reset with ret_ready high");
+      return_reset();
+    endfunction
+
     // Pixels still waiting when the chip is idle were lost after the last header.
     function int unsigned settle();
       int unsigned count;

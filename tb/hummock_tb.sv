@@ -2382,6 +2382,104 @@ module hummock_tb;
     check_counters();
   endtask
 
+  // RETURN PORT RESET IN MID-RETURN (after the resets run)
+  // A pixel of one shot is sent with ret_ready held low, then let out a number of bytes and stopped there, and
+  // CONTROL[2] is written during its drain. Where ret_ready is raised for the clk edge at which the reset reaches
+  // the serializer, the return under way must end in full. Where it stays low past the 32 cycles, the rest of the
+  // return is dropped and the port stays quiet with ret_ready high. The pixel counts in PIXELS_LOST_RETURN either
+  // way, and the next pixel's header is the first return after the release. No return can be at the port in the
+  // first cycles after the release, because the FIFO was flushed and a drain that starts within two cycles of it
+  // finds no room, so the first return after it comes with the next pixel.
+  localparam int CUT_CASES = 4;
+  localparam int CUT_BYTES[CUT_CASES] = '{1, 12, 23, 13};  // bytes of the pixel sent before the reset
+  localparam bit CUT_HELD[CUT_CASES]  = '{0, 0, 0, 1};     // ret_ready held low through the reset
+  localparam int RESET_EDGES = 4;    // clk edges from the 32nd sclk edge to CONTROL at the serializer
+
+  task automatic cut_pixel(int bytes);
+    bit [15:0] events[$];
+    longint limit = cycle + 8000;
+    ready_mode = 2;
+    target_events(events, 24, 1, 3);
+    link_shot_events(1, 0, events, 300);
+    link_strobe(1, 1, 10);
+    ready_bytes = ret_bytes + bytes;
+    ready_mode = 3;
+    while (ret_bytes < ready_bytes && cycle < limit) @(posedge clk);
+    ready_mode = 2;
+    if (ret_bytes < ready_bytes)
+      fail($sformatf("%0d of %0d bytes of a pixel before the return port reset", bytes - (ready_bytes - ret_bytes), bytes));
+  endtask
+
+  task automatic return_cut_case(int bytes, bit held, inout bit [15:0] lost, inout bit [15:0] out);
+    bit [15:0] status, lost_now, out_now;
+    longint limit;
+    cut_pixel(bytes);
+    $display("%0d ns return port reset after byte %0d of a return, ret_ready %0s", $time, bytes % 8, held ? "low" : "high");
+
+    // The frame starts half a clk period past an edge. Its 32nd sclk edge, a whole number of clk periods later in
+    // both grades, then stays clear of clk edges, and the reset reaches the serializer at a known edge.
+    wait_clk_offset($realtime, period_ns / 2.0);
+    fork
+      reg_write(CONTROL, 4);
+      if (!held) begin
+        repeat (32) @(posedge spi_sclk);
+        repeat (RESET_EDGES) @(posedge clk);
+        ready_mode = 0;
+      end
+    join
+    limit = spi_done_cycle + WRITE_CYCLES + FINISH_CYCLES + 4;
+    if (!held) while (assembly_count != 0 && cycle < limit) @(posedge clk);
+    ret_valid_forbidden_from = held ? limit : cycle + 1;
+    ret_valid_forbidden_to = ret_valid_forbidden_from + 100000;
+    if (held) begin
+      wait (cycle >= limit);
+      ready_mode = 0;
+      clocks(40);
+      if (assembly_count != bytes % 8)
+        fail($sformatf("return held after byte %0d went on to %0d bytes", bytes % 8, assembly_count));
+      assembly_count = 0;
+      model.return_reset();
+    end else begin
+      model.return_reset_whole();
+      assembly_count = 0;
+    end
+
+    // release, and the first accesses after it
+    ret_valid_forbidden_to = cycle + 100;
+    reg_write(CONTROL, 0);
+    reg_write(BIST_SELECT, 16'(bytes % 10));
+    if (spi_status[5] || spi_status[2])
+      fail($sformatf("status byte %02h first after a return port reset", spi_status));
+    reg_expect(BIST_SELECT, 16'(bytes % 10), "after a return port reset");
+    reg_read(STATUS, status);
+    if (status[2]) fail($sformatf("STATUS %04h after the return port reset ended", status));
+    reg_read(LOST_RETURN, lost_now);
+    reg_read(PIXELS_OUT, out_now);
+    if (lost_now != lost + 16'd1 || out_now != out)
+      fail($sformatf("pixel cut after %0d bytes: PIXELS_LOST_RETURN %0d to %0d, PIXELS_OUT %0d to %0d",
+                     bytes, lost, lost_now, out, out_now));
+    lost = lost_now;
+    out = out_now;
+  endtask
+
+  task automatic phase_return_cut();
+    bit [15:0] lost, out, lost_now, out_now;
+    phase_watchdog("return port reset in mid-return", 300.0);
+    room_setup();
+    reg_read(LOST_RETURN, lost);
+    reg_read(PIXELS_OUT, out);
+    for (int i = 0; i < CUT_CASES; i++) return_cut_case(CUT_BYTES[i], CUT_HELD[i], lost, out);
+
+    ready_mode = 0;
+    clean_pixel();
+    if (model.expect_header) fail("no return after the last return port reset");
+    reg_read(LOST_RETURN, lost_now);
+    reg_read(PIXELS_OUT, out_now);
+    if (lost_now != lost || out_now != out + 16'd1)
+      fail($sformatf("clean pixel: PIXELS_LOST_RETURN %0d to %0d, PIXELS_OUT %0d to %0d", lost, lost_now, out, out_now));
+    check_counters();
+  endtask
+
   // rst_n low for 8 link periods, alone or while CONTROL holds every part and a write frame is under way. An ID
   // read starts as rst_n rises, and the link carries a facet strobe and events from the first beat after it.
   task automatic chip_reset_case(int stage, bit together);
@@ -2570,6 +2668,7 @@ module hummock_tb;
         phase_bist_start_flag();
         phase_return_resets();
         phase_part_resets();
+        phase_return_cut();
       end
       "powerup": begin
         test_powerup();
