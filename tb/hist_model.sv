@@ -13,8 +13,11 @@ package hist_model_pkg;
   localparam int RETIRE_CYCLES = 300;    // a shot strobe at the pins to its last increment
   localparam int DRAIN_CYCLES  = 2450;   // a drain's 2,400 cycles and the peak pipeline behind it
   localparam int SERIAL_CYCLES = 16;     // a return readable at the head, or the serializer free, to its take
+  localparam int CLEAR_CYCLES  = 1024;   // both buffers cleared after a datapath reset
+  localparam int CROSS_CYCLES  = 7;      // a strobe's link_clk edge at the pins to the link FIFO's output
 
   typedef enum bit [1:0] {PORT_FREE, PORT_HELD, PORT_MOVING} port_state_t;
+  typedef enum bit [1:0] {FATE_NONE, FATE_DROPPED, FATE_TAKEN, FATE_EITHER} clear_fate_t;
 
   typedef struct {
     longint first;           // clk cycle of its first byte at the pins
@@ -408,6 +411,18 @@ package hist_model_pkg;
     function void taint(hist_pixel pixel);
       if (!pixel.tainted) pixel.reset_at = now;
       pixel.tainted = 1;
+    endfunction
+
+    // END OF A CLEAR AT THE LINK
+    // Fate of a facet strobe sampled at the pins at sample_ns after a datapath reset whose releasing write had its
+    // 32nd sclk edge at release_ns. The release takes effect at most WRITE_CYCLES after that edge, and the clear
+    // then lasts CLEAR_CYCLES. The interface gives no figure for the clear's end to reach the link, so the link
+    // crossing's CROSS_CYCLES stands in for it. A strobe between the earliest and the latest end may go either way.
+    function clear_fate_t clear_fate(real sample_ns, real release_ns, real period_ns);
+      real since = sample_ns - release_ns;
+      if (since < CLEAR_CYCLES * period_ns) return FATE_DROPPED;
+      if (since >= (WRITE_CYCLES + CLEAR_CYCLES + CROSS_CYCLES) * period_ns) return FATE_TAKEN;
+      return FATE_EITHER;
     endfunction
 
     // RETURNS

@@ -2360,6 +2360,122 @@ module hummock_tb;
     if (model.resync) fail("no clean pixel returned after the reset cases");
   endtask
 
+  // END OF A BUFFER CLEAR AT THE LINK (after the CONTROL and chip select resets)
+  // Each case is a datapath reset with a facet strobe for facet 0 and events on column 0, sampled at the pins one
+  // link period later than in the case before. The first case meets the earliest end of the clear, and the last
+  // comes after the latest time that the link may see it. Ahead of it, every case sends a facet strobe with an
+  // event in each of the EDGE_LEAD link periods before the earliest end. The model gives each strobe's fate, and
+  // the events behind a strobe are all dropped or all taken with it. A taken case that the model is sure of must
+  // return its pixel. The counters of a case are read while the next one clears.
+  localparam int EDGE_LEAD  = 3;
+  localparam int EDGE_BEATS = 4;
+
+  clear_fate_t edge_fate = FATE_NONE;
+  int          edge_index = 0;
+  int          edge_events = 0;
+  int          edge_lead_events = 0;
+  real         edge_since_ns = 0.0;
+  bit [15:0]   edge_drops = 0;
+  bit [15:0]   edge_taken = 0;
+  string       edge_outcomes = "";
+  real         edge_dropped_ns = 0.0;        // latest strobe dropped
+  real         edge_taken_ns = 1.0e9;        // earliest strobe taken
+
+  task automatic clear_edge_score();
+    bit [15:0] drops, taken, drop_rise, take_rise;
+    bit dropped, took;
+    string all_dropped, all_taken;
+    reg_read(DROP_RESET, drops);
+    reg_read(EVENTS_IN, taken);
+    drop_rise = drops - edge_drops;
+    take_rise = taken - edge_taken;
+    edge_drops = drops;
+    edge_taken = taken;
+    if (edge_fate == FATE_NONE) return;
+
+    dropped = drop_rise == edge_lead_events + edge_events && take_rise == 0;
+    took = drop_rise == edge_lead_events && take_rise == edge_events;
+    edge_outcomes = {edge_outcomes, dropped ? "d" : took ? "t" : "?"};
+    if (dropped && edge_since_ns > edge_dropped_ns) edge_dropped_ns = edge_since_ns;
+    if (took && edge_since_ns < edge_taken_ns) edge_taken_ns = edge_since_ns;
+    all_dropped = $sformatf("%0d and 0", edge_lead_events + edge_events);
+    all_taken = $sformatf("%0d and %0d", edge_lead_events, edge_events);
+    if ((edge_fate == FATE_DROPPED && !dropped) || (edge_fate == FATE_TAKEN && !took) || (!dropped && !took))
+      fail($sformatf("clear end case %0d, strobe %0.2f ns after the release write: DROP_RESET rose by %0d and EVENTS_IN by %0d, expected %0s",
+                     edge_index, edge_since_ns, drop_rise, take_rise,
+                     edge_fate == FATE_DROPPED ? all_dropped : edge_fate == FATE_TAKEN ? all_taken
+                                               : {all_dropped, " or ", all_taken}));
+  endtask
+
+  task automatic clear_edge_case(int index);
+    real release_ns, end_ns, sample_ns;
+    bit [15:0] events[$];
+    wait_clk_offset($realtime, next_offset());
+    reg_write(CONTROL, 2);
+    exact = 0;
+    inexact_resets++;
+    model.block(1);
+    reg_write(CONTROL, 0);
+
+    // A frame returns one and a half sclk periods after its 32nd rising edge.
+    release_ns = $realtime - 1.5 * SCLK_NS;
+    end_ns = release_ns + CLEAR_CYCLES * period_ns;
+    clear_edge_score();
+
+    // strobes that the model drops, from EDGE_LEAD link periods before the earliest end
+    if (end_ns - (EDGE_LEAD + 3) * link_period_ns > $realtime) #(end_ns - (EDGE_LEAD + 3) * link_period_ns - $realtime);
+    while (link_edge_ns + 2.0 * link_period_ns < end_ns - EDGE_LEAD * link_period_ns) link_idle(1);
+    edge_lead_events = 0;
+    while (model.clear_fate(link_edge_ns + 2.0 * link_period_ns, release_ns, period_ns) == FATE_DROPPED) begin
+      link_beat(1, 0, 0, 0, 0, 1, event_word(0, $urandom % 512));
+      edge_lead_events++;
+    end
+
+    // the case's strobe
+    while (link_edge_ns + 2.0 * link_period_ns < end_ns + index * link_period_ns) link_idle(1);
+    sample_ns = link_edge_ns + 2.0 * link_period_ns;
+    edge_fate = model.clear_fate(sample_ns, release_ns, period_ns);
+    edge_index = index;
+    edge_since_ns = sample_ns - release_ns;
+    repeat (2 * EDGE_BEATS - 1) events.push_back(event_word(0, $urandom % 512));
+    edge_events = events.size();
+    if (edge_fate == FATE_TAKEN) model.block(0);
+    link_shot_events(1, 0, events, 0);
+    link_idle(1);
+
+    if (edge_fate == FATE_TAKEN) begin
+      longint limit = cycle + RETIRE_CYCLES + DRAIN_CYCLES + 8 * PIXEL_RETURNS + 100;
+      link_strobe(1, 1, 10);
+      while (model.resync && cycle < limit) @(posedge clk);
+      if (model.resync) fail($sformatf("clear end case %0d: no pixel returned for a strobe %0.2f ns after the release write",
+                                       index, edge_since_ns));
+    end else begin
+      // Taken events must retire before the next reset. Its write reaches the 32nd sclk edge 31.5 periods after
+      // the frame starts, and that time counts toward the wait.
+      clocks(RETIRE_CYCLES - int'($floor(31.5 * SCLK_NS / period_ns)));
+    end
+  endtask
+
+  task automatic phase_clear_edge();
+    int cases = int'($ceil((WRITE_CYCLES + CROSS_CYCLES) * period_ns / link_period_ns)) + 1;
+    phase_watchdog("facet strobes at the end of a buffer clear", 400.0);
+    ready_mode = 0;
+    reg_write(FACET_SHAPE, {8'd1, 8'd0});
+    reg_write(FACET_SHAPE + 1, {8'd1, 8'd255});
+    reg_write(TABLE_ADDR, 0);
+    reg_write(TABLE_DATA, entry(1, 0, 0));
+    reg_write(TABLE_CTRL, 1);
+    settle_write();
+
+    for (int index = 0; index < cases; index++) clear_edge_case(index);
+    clear_edge_score();
+    $display("%0d ns clear end cases, d dropped, t taken: %0s%0s", $time, edge_outcomes,
+             edge_dropped_ns > 0.0 && edge_taken_ns < 1.0e9
+               ? $sformatf(", last dropped %0.2f ns and first taken %0.2f ns after the release write", edge_dropped_ns, edge_taken_ns)
+               : "");
+    check_counters();
+  endtask
+
   task automatic phase_part_resets();
     phase_watchdog("CONTROL and chip select resets at every FIFO stage", 1000.0);
     ready_mode = 0;
@@ -2669,6 +2785,7 @@ module hummock_tb;
         phase_return_resets();
         phase_part_resets();
         phase_return_cut();
+        phase_clear_edge();
       end
       "powerup": begin
         test_powerup();
