@@ -5,8 +5,9 @@ The plan was read against the requirements, and concrete cases were worked throu
 the kit's Liberty and LEF figures. No simulation or layout was run for
 the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, the review of release 1.3's metal-only ECO added R36 to R39 (whose make targets are those of release 1.3's commit
 8068f31), the review of release 2.0's 111 MHz grade added R40 to R43, the review of the changes after the 9.0 ns trial
-added R44 to R47 (review cases 27 to 30), and a reading of the specification's section Release 2.0 timing
-changes against the RTL, by one reviewer who had no part in it, added R48 to R56. Each row gives the failing case, its
+added R44 to R47 (review cases 27 to 30), a reading of the specification's section Release 2.0 timing
+changes against the RTL, by one reviewer who had no part in it, added R48 to R56, and a reading of release
+2.0's testbench against the requirements' reset cases added R57 and R58. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -369,7 +370,7 @@ testbench's ``+test=`` argument.
      - sign-off ``bench`` of both configurations; the reset phases added to the ``resets`` and ``powerup`` runs
        (each ``CONTROL`` reset, all three, chip select cuts, ``rst_n`` alone and over a write frame, at every
        stage of a link FIFO transfer, from start offsets in ninths of the ``clk`` period), which catch the
-       planted fault ``facet_seen_clearing``; two planted faults still escape (``make bench-faults-missed``)
+       planted fault ``facet_seen_clearing``; the two faults that escaped these phases are R57 and R58
    * - R42
      - "The same limits" and the power goals disagree. Release 1.2's 110 mW goal would fail at the grade's
        expected 114.3 mW if it were a locked limit, and the 106 mW and 118 mW goals were in no file.
@@ -500,3 +501,26 @@ testbench's ``+test=`` argument.
      - low
      - The text was corrected.
      - -
+   * - R57
+     - No return port reset met a return under way. None of the twelve ``CONTROL[2]`` writes of the
+       ``resets`` run landed while a return was being sent, so a reset that cuts the return at once
+       (planted fault ``return_cut_at_once``) passed every run, and neither branch of the 32-cycle wait had run.
+     - medium
+     - The testbench lands the reset after the first, a middle and the last byte of a return with
+       ``ret_ready`` high, and once with ``ret_ready`` held low past the 32 cycles. No RTL change was needed.
+     - ``resets`` run, phase "return port reset in mid-return", at both grades; ``make
+       bench-faults-selftest`` (in CI), where ``return_cut_at_once`` fails the ``resets`` run
+   * - R58
+     - Nothing tested the link FIFO's accepting flag at the end of a buffer clear. A FIFO that takes beats
+       during the clear (planted fault ``link_accept_clearing``) passed every run, although a facet strobe
+       taken in the clear's last link cycles would cross into the core after the clear and start a facet that
+       must be dropped.
+     - medium
+     - The testbench sends a facet strobe and events in each link cycle from the earliest end of the clear to
+       past the latest time that the link may see it, behind strobes in the three link cycles before it, and
+       the model gives each strobe's fate. The interface gives no time for the clear's end to reach the link,
+       so the bench takes the link crossing's 7 cycles for it and accepts either fate in a window of 19 ``clk``
+       cycles. No RTL change was needed.
+     - ``resets`` run, phase "facet strobes at the end of a buffer clear", at both grades; ``make
+       bench-faults-selftest`` (in CI), where ``link_accept_clearing`` fails the ``resets`` run at its first
+       case
