@@ -592,8 +592,9 @@ simulations on the final netlist. None of its outputs is kept in the repository.
      - written by
      - read back by
    * - GDS with seal ring and fill
-     - ``gds/hummock.gds``
-     - a copy of the final GDS
+     - ``gds/hummock.gds``, with its SHA-256 in ``gds/hummock.gds.sha256``
+     - a copy of the final GDS, every library and structure date written as zero, so that one layout always
+       gives the same bytes
      - KLayout: one top cell, outline equal to the die, every pad label on its own bond pad (signal ports on Metal5, supply pads on TopMetal2)
    * - LEF abstract
      - ``lef/hummock.lef``
