@@ -75,3 +75,18 @@ with the two runs side by side.
 The same four mutants survive as in release 2.0 (17, 23, 24 and control 96): a link FIFO entry's clock gate
 enable stuck open, one bit of the drain maximum's compare, and two registers without their reset. The new
 phases do not kill them.
+
+Release run, commit 30aefb9
+---------------------------
+
+Commit 30aefb9 adds only documents to the record run's commit. Its release run took 54 minutes:
+
+::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hummock: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hummock_111: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff/pending`` is empty. The final DEF and GDS equal the record run's byte for byte, and the hand-off
+checksum was the same (``eaab50c1d4e275ef...``).
+

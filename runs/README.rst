@@ -274,3 +274,12 @@ produce the figure.
      - none; SIGNOFF PASS for ``hummock`` and ``hummock_111``; DEF equal to release 2.0's
      - 895,171
      - 2026-12-25-release-2.1-signoff
+   * - release run of release 2.1 from a clean checkout (commit 30aefb9)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.345 at 10 ns; +0.345 at 9.0 ns
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release for both, record 20 of 20; GDS equal to the record run's
+     - 895,171
+     - 2026-12-25-release-2.1-signoff
