@@ -45,7 +45,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 # The two configurations run side by side, each with half of SIGNOFF_JOBS, because most of each run is the
 # design rule check of the one GDS, much of which runs on one core.
 signoff: $(GRADE_111_DESIGN) finish checks check-clocks check-decap check-spares check-cells check-gated check-layout-selftest \
-         report-ports report-repair report-sram
+         check-clear-end check-clear-end-selftest report-ports report-repair report-sram
 	$(MAKE) --no-print-directory check-clocks report-ports report-sram REPORT_GRADE=100
 	$(MAKE) handoff
 	@mkdir -p build/signoff
