@@ -13,8 +13,16 @@ package hist_model_pkg;
   localparam int RETIRE_CYCLES = 300;    // a shot strobe at the pins to its last increment
   localparam int DRAIN_CYCLES  = 2450;   // a drain's 2,400 cycles and the peak pipeline behind it
   localparam int SERIAL_CYCLES = 16;     // a return readable at the head, or the serializer free, to its take
+  localparam int QUEUE_CYCLES  = 2048;   // a drain's reads, which its last column returns wait for
   localparam int CLEAR_CYCLES  = 1024;   // both buffers cleared after a datapath reset
   localparam int CROSS_CYCLES  = 7;      // a strobe's link_clk edge at the pins to the link FIFO's output
+
+  // END OF A CLEAR
+  // Bounds from the interface's Resets section, counted from the release write's 32nd sclk edge.
+  localparam int  CLEAR_DROP_CYCLES = 1030;
+  localparam int  CLEAR_TAKE_CYCLES = 1031;
+  localparam real CLEAR_EARLY_NS    = 1.0;
+  localparam real CLEAR_LATE_NS     = 2.0;
 
   typedef enum bit [1:0] {PORT_FREE, PORT_HELD, PORT_MOVING} port_state_t;
   typedef enum bit [1:0] {FATE_NONE, FATE_DROPPED, FATE_TAKEN, FATE_EITHER} clear_fate_t;
@@ -38,6 +46,7 @@ package hist_model_pkg;
     longint at;              // end of the CONTROL write
     bit     held;            // CONTROL [2] after it
     bit     busy;            // a return was under way when it took effect
+    bit     datapath;        // CONTROL [1] set with it
   } port_change_t;
 
   typedef struct {
@@ -73,6 +82,7 @@ package hist_model_pkg;
     int unsigned shots = 0;
     int unsigned events = 0;
     bit          tainted = 0;             // touched by a link or datapath reset
+    bit          cut = 0;                 // under way at a return port reset, which settled its count
     int unsigned counts[int];           // elevation * 512 + bin
     longint      opened_at = 0;
     longint      closed_at = 0;
@@ -170,6 +180,10 @@ package hist_model_pkg;
     bit [63:0]   column_words[$];      // column returns of the pixel being received
     bit          have_header = 0;
     int          headers = 0, columns = 0, lost_pixels = 0, lost_in_headers = 0;
+    int          cut_headers = 0;        // headers seen of pixels that PIXELS_OUT leaves out
+    int          lost_cut = 0;           // pixels surely counted in PIXELS_LOST_RETURN
+    int          cut_unsure = 0;         // cut pixels whose count is not known
+    longint      events_discarded = 0;   // sent, and held by no counter
     int          last_buffer = -1;
     bit          resync = 0;             // after a reset, look for the next clean header
     bit          expect_header = 0;       // next return must be a header
@@ -256,6 +270,10 @@ package hist_model_pkg;
       headers = 0;
       lost_pixels = 0;
       lost_in_headers = 0;
+      cut_headers = 0;
+      lost_cut = 0;
+      cut_unsure = 0;
+      events_discarded = 0;
     endfunction
 
     // REGISTER WRITES
@@ -415,19 +433,25 @@ package hist_model_pkg;
 
     // END OF A CLEAR AT THE LINK
     // Fate of a facet strobe sampled at the pins at sample_ns after a datapath reset whose releasing write had its
-    // 32nd sclk edge at release_ns. The release takes effect at most WRITE_CYCLES after that edge, and the clear
-    // then lasts CLEAR_CYCLES. The interface gives no figure for the clear's end to reach the link, so the link
-    // crossing's CROSS_CYCLES stands in for it. A strobe between the earliest and the latest end may go either way.
-    function clear_fate_t clear_fate(real sample_ns, real release_ns, real period_ns);
+    // 32nd sclk edge at release_ns. A strobe between the two bounds may go either way.
+    function real clear_drop_ns(real period_ns, real link_period_ns);
+      return CLEAR_DROP_CYCLES * period_ns + link_period_ns - CLEAR_EARLY_NS;
+    endfunction
+
+    function real clear_take_ns(real period_ns, real link_period_ns);
+      return CLEAR_TAKE_CYCLES * period_ns + link_period_ns + CLEAR_LATE_NS;
+    endfunction
+
+    function clear_fate_t clear_fate(real sample_ns, real release_ns, real period_ns, real link_period_ns);
       real since = sample_ns - release_ns;
-      if (since < CLEAR_CYCLES * period_ns) return FATE_DROPPED;
-      if (since >= (WRITE_CYCLES + CLEAR_CYCLES + CROSS_CYCLES) * period_ns) return FATE_TAKEN;
+      if (since < clear_drop_ns(period_ns, link_period_ns)) return FATE_DROPPED;
+      if (since >= clear_take_ns(period_ns, link_period_ns)) return FATE_TAKEN;
       return FATE_EITHER;
     endfunction
 
     // RETURNS
     function void lose(hist_pixel pixel);
-      lost_pixels++;
+      if (!pixel.cut) lost_pixels++;
       room_unseen(pixel, pixel.closed_at, 0);
     endfunction
 
@@ -545,6 +569,7 @@ package hist_model_pkg;
     // Return port reset: the pixel being sent is cut and the next return is a header.
     function void return_reset();
       if (!resync) resync_since = now;
+      if (have_header) count_cut();
       if (have_header) room_cut();
       have_header = 0;
       return_open = 0;
@@ -552,6 +577,43 @@ package hist_model_pkg;
       if (open_pixel != null) open_pixel.tainted = 1;
       resync        = 1;
       expect_header = 1;
+    endfunction
+
+    // PIXEL CUT BY A RETURN PORT RESET
+    // The pixel whose header was seen stops if the reset reached the port before its last return was queued, which
+    // is QUEUE_CYCLES or more after its close. It then counts in PIXELS_LOST_RETURN, unless a datapath reset came
+    // with the port's, and not in PIXELS_OUT. A reset after its latest drain end finds it queued whole and counted
+    // in PIXELS_OUT. Between the two, or for a header that matches no pixel waiting, the counts are not known.
+    function void count_cut();
+      port_change_t change;
+      bit held = 0;
+      int found = -1;
+      for (int i = port_changes.size() - 1; i >= 0 && !held; i--) begin
+        change = port_changes[i];
+        held = change.held;
+      end
+      foreach (pending[i])
+        if (!pending[i].tainted && !pending[i].cut && pending[i].facet == 32'(header_word[61:59])
+            && pending[i].number == 32'(header_word[58:51]) && pending[i].shots == 32'(header_word[50:45])
+            && same_columns(pending[i])) begin
+          found = i;
+          break;
+        end
+      if (!held || found < 0) begin
+        cut_unsure++;
+        return;
+      end
+      pending[found].cut = 1;
+      if (change.at - 3 >= pending[found].drain_end) return;
+      if (change.at + WRITE_CYCLES + 2 + (change.busy ? FINISH_CYCLES : 0) >= pending[found].closed_at + QUEUE_CYCLES) begin
+        cut_unsure++;
+        return;
+      end
+      cut_headers++;
+      if (!change.datapath) begin
+        lost_pixels++;
+        lost_cut++;
+      end
     endfunction
 
     // Return port reset met with ret_ready high: the return under way must have ended in full.
@@ -723,6 +785,7 @@ package hist_model_pkg;
       change.at   = at;
       change.held = held;
       change.busy = return_open;
+      change.datapath = control[1];
       port_changes.push_back(change);
       if (held) room_flush(at - 3, at + WRITE_CYCLES + FINISH_CYCLES + 2);
       else serial_free = at - 3;

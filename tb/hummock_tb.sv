@@ -416,10 +416,17 @@ module hummock_tb;
   endtask
 
   // COUNTERS
+  bit [15:0] counters_read[int];        // at the last check
+  longint    counters_events = 0;       // events sent and bytes received then
+  longint    counters_bytes = 0;
+
   task automatic check_counters();
     bit [15:0] value[int];
     longint counted, in_pixels;
     for (int address = DROP_FULL; address <= PERF_DRAIN; address++) reg_read(address, value[address]);
+    counters_read = value;
+    counters_events = model.events_sent;
+    counters_bytes = ret_bytes;
     counted = value[DROP_FULL] + value[DROP_RESET] + value[DROP_TABLE] + value[DROP_INVALID] + value[DROP_RANGE]
             + value[DROP_BUSY] + value[DROP_TAIL] + value[EVENTS_IN];
     $display("%0d ns counters: full %0d reset %0d table %0d invalid %0d range %0d busy %0d tail %0d in %0d, pixels out %0d lost busy %0d return %0d, sent %0d",
@@ -429,8 +436,9 @@ module hummock_tb;
     if (model.unknown_column_events != 0) fail($sformatf("bench sent %0d events on unwritten table entries", model.unknown_column_events));
 
     if (exact) begin
-      if (16'(counted) != 16'(model.events_sent))
-        fail($sformatf("events sent %0d, counted %0d", model.events_sent, counted));
+      if (16'(counted) != 16'(model.events_sent - model.events_discarded))
+        fail($sformatf("events sent %0d, of them %0d discarded by resets, counted %0d", model.events_sent,
+                       model.events_discarded, counted));
       if (!allow_full && value[DROP_FULL] != 0) fail($sformatf("DROP_FULL %0d", value[DROP_FULL]));
       if (value[DROP_RESET] != 16'(model.drop_reset)) fail($sformatf("DROP_RESET %0d, expected %0d", value[DROP_RESET], model.drop_reset));
       if (value[DROP_TABLE] != 16'(model.drop_table)) fail($sformatf("DROP_TABLE %0d, expected %0d", value[DROP_TABLE], model.drop_table));
@@ -445,16 +453,45 @@ module hummock_tb;
         fail($sformatf("pixels lost busy %0d and return %0d, headers and tail show %0d", value[LOST_BUSY], value[LOST_RETURN], model.lost_pixels));
       if (model.lost_in_headers > model.lost_pixels)
         fail($sformatf("headers report %0d pixels lost, %0d missing", model.lost_in_headers, model.lost_pixels));
-      if (value[PIXELS_OUT] != model.headers) fail($sformatf("PIXELS_OUT %0d, headers received %0d", value[PIXELS_OUT], model.headers));
+      if (value[PIXELS_OUT] != 16'(model.headers - model.cut_headers))
+        fail($sformatf("PIXELS_OUT %0d, headers received %0d, of them %0d of cut pixels", value[PIXELS_OUT], model.headers,
+                       model.cut_headers));
+      if (model.cut_unsure != 0) fail($sformatf("%0d pixels cut by a return port reset with no known count", model.cut_unsure));
     end else begin
       if (counted > model.events_sent || model.events_sent - counted > 400 * inexact_resets)
         fail($sformatf("events sent %0d, counted %0d across %0d resets", model.events_sent, counted, inexact_resets));
     end
+    if (int'(value[LOST_RETURN]) < model.lost_cut)
+      fail($sformatf("PIXELS_LOST_RETURN %0d, %0d pixels cut by a return port reset", value[LOST_RETURN], model.lost_cut));
 
     if (value[PERF_DRAIN] > 2400) fail($sformatf("PERF_DRAIN_MAX %0d", value[PERF_DRAIN]));
     if (int'(value[PERF_DRAIN]) > drain_cycles) drain_cycles = value[PERF_DRAIN];
     if (in_spec && int'(value[PERF_SHOT_MAX]) + 7 > shot_cycles) shot_cycles = int'(value[PERF_SHOT_MAX]) + 7;
     if (in_spec) peak_lost_events = value[DROP_FULL];
+  endtask
+
+  // The model takes the counters that the last check read, so that the checks after it can be exact again. The
+  // chip must have been idle since, and the events and pixels that earlier resets took are then known.
+  task automatic counters_in_step();
+    longint counted;
+    if (counters_read.size() == 0 || model.events_sent != counters_events || ret_bytes != counters_bytes)
+      fail("counters taken by the model with traffic since they were read");
+    counted = counters_read[DROP_FULL] + counters_read[DROP_RESET] + counters_read[DROP_TABLE] + counters_read[DROP_INVALID]
+            + counters_read[DROP_RANGE] + counters_read[DROP_BUSY] + counters_read[DROP_TAIL] + counters_read[EVENTS_IN];
+    model.events_discarded = model.events_sent - counted;
+    model.drop_reset = counters_read[DROP_RESET];
+    model.drop_table = counters_read[DROP_TABLE];
+    model.drop_invalid = counters_read[DROP_INVALID];
+    model.drop_range = counters_read[DROP_RANGE];
+    model.drop_tail = counters_read[DROP_TAIL];
+    model.pixel_events = counters_read[EVENTS_IN] + counters_read[DROP_BUSY] + (allow_full ? counters_read[DROP_FULL] : 0);
+    model.lost_pixels = counters_read[LOST_BUSY] + counters_read[LOST_RETURN];
+    model.lost_cut = counters_read[LOST_RETURN];
+    model.cut_headers = model.headers - counters_read[PIXELS_OUT];
+    model.cut_unsure = 0;
+    exact = 1;
+    $display("%0d ns counters taken by the model: %0d events discarded, %0d pixels lost, %0d headers not counted out",
+             $time, model.events_discarded, model.lost_pixels, model.cut_headers);
   endtask
 
   // Wait until both buffers are free and the port has been quiet, then count tail losses.
@@ -1072,10 +1109,10 @@ module hummock_tb;
     reg_read(STATUS, status);
     if (status[2:0] != 3'b111 || spi_status[2:0] != 3'b111 || spi_status[5])
       fail($sformatf("STATUS %04h status byte %02h with every part held", status, spi_status));
-    // The datapath reset also holds the link FIFO, so bit 0 may show it.
+    // The datapath reset also holds the link, so bit 0 shows it.
     reg_write(CONTROL, 2);
     reg_read(STATUS, status);
-    if (status[2:1] != 2'b01 || spi_status[2:1] != 2'b01 || status[0] != spi_status[0])
+    if (status[2:0] != 3'b011 || spi_status[2:0] != 3'b011)
       fail($sformatf("STATUS %04h status byte %02h with the datapath held", status, spi_status));
     reg_write(CONTROL, 0);
     model.block(1);
@@ -2426,7 +2463,7 @@ module hummock_tb;
     if (end_ns - (EDGE_LEAD + 3) * link_period_ns > $realtime) #(end_ns - (EDGE_LEAD + 3) * link_period_ns - $realtime);
     while (link_edge_ns + 2.0 * link_period_ns < end_ns - EDGE_LEAD * link_period_ns) link_idle(1);
     edge_lead_events = 0;
-    while (model.clear_fate(link_edge_ns + 2.0 * link_period_ns, release_ns, period_ns) == FATE_DROPPED) begin
+    while (link_edge_ns + 2.0 * link_period_ns < end_ns) begin
       link_beat(1, 0, 0, 0, 0, 1, event_word(0, $urandom % 512));
       edge_lead_events++;
     end
@@ -2434,7 +2471,7 @@ module hummock_tb;
     // the case's strobe
     while (link_edge_ns + 2.0 * link_period_ns < end_ns + index * link_period_ns) link_idle(1);
     sample_ns = link_edge_ns + 2.0 * link_period_ns;
-    edge_fate = model.clear_fate(sample_ns, release_ns, period_ns);
+    edge_fate = model.clear_fate(sample_ns, release_ns, period_ns, link_period_ns);
     edge_index = index;
     edge_since_ns = sample_ns - release_ns;
     repeat (2 * EDGE_BEATS - 1) events.push_back(event_word(0, $urandom % 512));
@@ -2458,7 +2495,7 @@ module hummock_tb;
 
   task automatic phase_clear_edge();
     int cases = int'($ceil((WRITE_CYCLES + CROSS_CYCLES) * period_ns / link_period_ns)) + 1;
-    phase_watchdog("facet strobes at the end of a buffer clear", 400.0);
+    phase_watchdog("facet strobes at the end of a buffer clear", 700.0);
     ready_mode = 0;
     reg_write(FACET_SHAPE, {8'd1, 8'd0});
     reg_write(FACET_SHAPE + 1, {8'd1, 8'd255});
@@ -2473,6 +2510,8 @@ module hummock_tb;
              edge_dropped_ns > 0.0 && edge_taken_ns < 1.0e9
                ? $sformatf(", last dropped %0.2f ns and first taken %0.2f ns after the release write", edge_dropped_ns, edge_taken_ns)
                : "");
+    $display("%0d ns clear end bounds: dropped before %0.2f ns and taken from %0.2f ns after the release write",
+             $time, model.clear_drop_ns(period_ns, link_period_ns), model.clear_take_ns(period_ns, link_period_ns));
     check_counters();
   endtask
 
@@ -2505,7 +2544,8 @@ module hummock_tb;
   // return is dropped and the port stays quiet with ret_ready high. The pixel counts in PIXELS_LOST_RETURN either
   // way, and the next pixel's header is the first return after the release. No return can be at the port in the
   // first cycles after the release, because the FIFO was flushed and a drain that starts within two cycles of it
-  // finds no room, so the first return after it comes with the next pixel.
+  // finds no room, so the first return after it comes with the next pixel. The model takes the counters left by
+  // the resets before, and counts the cut pixels itself, so the closing check is exact.
   localparam int CUT_CASES = 4;
   localparam int CUT_BYTES[CUT_CASES] = '{1, 12, 23, 13};  // bytes of the pixel sent before the reset
   localparam bit CUT_HELD[CUT_CASES]  = '{0, 0, 0, 1};     // ret_ready held low through the reset
@@ -2581,6 +2621,7 @@ module hummock_tb;
   task automatic phase_return_cut();
     bit [15:0] lost, out, lost_now, out_now;
     phase_watchdog("return port reset in mid-return", 300.0);
+    counters_in_step();
     room_setup();
     reg_read(LOST_RETURN, lost);
     reg_read(PIXELS_OUT, out);
