@@ -6,8 +6,9 @@ the kit's Liberty and LEF figures. No simulation or layout was run for
 the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, the review of release 1.3's metal-only ECO added R36 to R39 (whose make targets are those of release 1.3's commit
 8068f31), the review of release 2.0's 111 MHz grade added R40 to R43, the review of the changes after the 9.0 ns trial
 added R44 to R47 (review cases 27 to 30), a reading of the specification's section Release 2.0 timing
-changes against the RTL, by one reviewer who had no part in it, added R48 to R56, and a reading of release
-2.0's testbench against the requirements' reset cases added R57 and R58. Each row gives the failing case, its
+changes against the RTL, by one reviewer who had no part in it, added R48 to R56, a reading of release
+2.0's testbench against the requirements' reset cases added R57 and R58, and a reading of release 2.1's
+interface against the outcomes that its testbench accepts added R59. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -518,9 +519,24 @@ testbench's ``+test=`` argument.
      - medium
      - The testbench sends a facet strobe and events in each link cycle from the earliest end of the clear to
        past the latest time that the link may see it, behind strobes in the three link cycles before it, and
-       the model gives each strobe's fate. The interface gives no time for the clear's end to reach the link,
-       so the bench takes the link crossing's 7 cycles for it and accepts either fate in a window of 19 ``clk``
-       cycles. No RTL change was needed.
+       the model gives each strobe's fate. The interface gave no time for the clear's end to reach the link,
+       so the bench took the link crossing's 7 cycles for it and accepted either fate in a window of 19 ``clk``
+       cycles, until R59 stated and narrowed it. No RTL change was needed.
      - ``resets`` run, phase "facet strobes at the end of a buffer clear", at both grades; ``make
        bench-faults-selftest`` (in CI), where ``link_accept_clearing`` fails the ``resets`` run at its first
        case
+   * - R59
+     - The interface left a meeting of requests without its outcome: a facet strobe at the pins near the end of
+       the buffer clear after a datapath reset. The testbench accepted either fate in a window of 19 ``clk``
+       cycles whose bounds came from the model alone, so a chip that took strobes several cycles early, or
+       dropped them several cycles late, would have passed.
+     - medium
+     - The specification derives both bounds from the design (the write's request synchronizer, the clear of
+       1,024 words, ``dp_accepting`` and its synchronizer into ``link_clk``), with the two crossings' delays
+       measured on the routed layout. The interface states them, from the write's 32nd rising ``spi_sclk``
+       edge to the strobe's ``link_clk`` edge: dropped before 1030T + T\ :sub:`link` - 1.0 ns, taken from
+       1031T + T\ :sub:`link` + 2.0 ns, and a free order between. The model takes those bounds, which narrows
+       the window to 13 ns at 100 MHz and 12 ns at 111 MHz. No RTL change was needed.
+     - ``resets`` run, phase "facet strobes at the end of a buffer clear", at both grades; ``make
+       check-clear-end`` and its self-test (in ``make signoff``), which hold the layout's crossing delays to
+       the interface's margins

@@ -161,7 +161,9 @@ Under those conditions no event is lost for lack of room, and every shot is reti
 increment written into the histogram) within 300 cycles of its strobe at the pins. The link has no
 flow control. When the link FIFO has fewer than four free entries, a cycle with events is dropped
 and counted in ``DROP_FULL``, but a shot or facet strobe still enters the FIFO (without the events
-of its cycle), so the datapath never loses a shot or facet boundary.
+of its cycle), so the datapath never loses a shot or facet boundary. Beyond the load above, which
+cycles find the FIFO short of room depends on the datapath's progress and is not specified, but every event
+dropped for it is counted.
 
 Events and their fate
 ---------------------
@@ -239,7 +241,7 @@ Returns
 -------
 
 When every increment of a closed pixel has been written, the pixel is drained. If a drain is in
-progress the closed pixel waits for it. Draining reads and clears the whole buffer within 2,400
+progress the closed pixel waits for it. Draining reads and clears the whole buffer in 2,048 to 2,400
 cycles, whatever the return port does. A drained pixel sends one header and then 32 column returns,
 in elevation order 0 to 31. If the return FIFO lacks room for all 33 returns when the drain starts,
 the pixel is still drained and cleared, but it sends nothing and counts in ``PIXELS_LOST_RETURN``.
@@ -442,7 +444,7 @@ counter keeps the increments of its own cycle. Counters and every other register
      - ``STATUS``
      - R
      -
-     - [0] link in reset, [1] datapath in reset or clearing, [2] return port in reset, [3] BIST
+     - [0] link in reset (``CONTROL`` [0] or [1]), [1] datapath in reset or clearing, [2] return port in reset, [3] BIST
        failed, [4] BIST running, [5] BIST done, [6] ``TABLE_LOADED``, [7] return FIFO short of
        room (release 1.3; 0 in release 1.2), [9:8] buffer 0 state, [11:10] buffer 1 state (0 free,
        1 filling, 2 closing, 3 draining)
@@ -624,11 +626,38 @@ The return port reset waits for the end of the return being sent, for up to 32 `
 If the return has not ended by then, because the receiver holds ``ret_ready`` low, ``ret_valid``
 falls, and the rest of that return is discarded. The receiver must discard a return that it did not
 receive in full. After release, the readout skips to the next pixel, so the first return sent is a
-header. A pixel whose returns were cut by this reset counts in ``PIXELS_LOST_RETURN``.
+header. A pixel that is still being queued when the reset begins counts in ``PIXELS_LOST_RETURN`` and not in
+``PIXELS_OUT``. A pixel whose 33 returns were all queued counts in ``PIXELS_OUT`` even if the reset then flushes
+some of them from the FIFO.
 
 A datapath reset while a pixel is being sent stops that pixel's returns. Returns already in the
 FIFO are still sent, so the receiver can see a header followed by fewer than 32 column returns.
-Every column return carries its elevation, and the next return that starts a pixel is a header.
+That pixel counts in neither ``PIXELS_OUT`` nor ``PIXELS_LOST_RETURN``. Every column return carries its
+elevation, and the next return that starts a pixel is a header.
+
+A facet strobe near the end of the buffer clear that follows a datapath reset meets the clear's end. Its fate
+is set by the time from the releasing write's 32nd rising ``spi_sclk`` edge to the ``link_clk`` rising edge that
+samples the strobe, both at the pins. T is the ``clk`` period and T\ :sub:`link` the ``link_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time from the write's 32nd rising edge to the strobe
+     - 100 MHz grade
+     - 111 MHz grade
+     - the strobe and the events behind it
+   * - less than 1030T + T\ :sub:`link` - 1.0 ns
+     - 10,309 ns (1,030.9 cycles)
+     - 9,279 ns (1,031.0 cycles)
+     - dropped and counted in ``DROP_RESET``, as are events up to the next facet strobe
+   * - 1031T + T\ :sub:`link` + 2.0 ns or more
+     - 10,322 ns (1,032.2 cycles)
+     - 9,291 ns (1,032.3 cycles)
+     - taken
+   * - in between
+     - 13 ns
+     - 12 ns
+     - either, and which one is not specified
 
 Memory test
 -----------
@@ -666,3 +695,5 @@ Requests that meet
      - the start is refused unless the link, datapath and return port are held in reset
    * - a return port reset during a pixel's returns
      - as in Resets
+   * - a facet strobe at the end of the buffer clear after a datapath reset
+     - as in Resets, with a free order between the two bounds

@@ -373,6 +373,48 @@ of its own, by an amount sized from the measured window so that setup at the slo
 the fast corner both keep margin. That register is then listed as clocked apart for pin timing, and
 the clock skew check reports it against its own window. The grant rule does not change.
 
+End of a buffer clear at the link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a datapath reset the readout clears both buffers, and the link FIFO takes no beat until the clear has
+ended. A facet strobe near that end meets it, and its fate depends on two crossings. We count from S, the
+releasing write's 32nd rising ``spi_sclk`` edge at the pins, to L, the ``link_clk`` rising edge at the pins that
+samples the strobe. T is the ``clk`` period and T\ :sub:`link` the ``link_clk`` period.
+
+- The write toggles ``write_toggle`` at S. The first stage of the SPI request synchronizer takes the toggle at
+  the first ``clk`` edge C1 that follows S by more than the crossing's delay d\ :sub:`w`, so C1 lies between
+  S + d\ :sub:`w` and S + d\ :sub:`w` + T. Where S falls in a ``clk`` period is free, so this is the only
+  phase that spreads the outcome.
+- The second stage follows at C1 + T, ``write_req`` at C1 + 2T and ``CONTROL[1]`` clears at C1 + 3T. The
+  datapath reset's register releases at C1 + 4T, and the clear starts at the next edge, C1 + 5T.
+- The clear writes 1,024 words, one a cycle, and ``clearing`` falls at C1 + 1029T. ``dp_accepting`` is the
+  registered inverse, so it rises at C1 + 1030T.
+- ``dp_accepting`` crosses into ``link_clk`` through a two-flop synchronizer in the link FIFO, with delay
+  d\ :sub:`a`. The strobe's pad register samples it at L, and the FIFO takes it at L + T\ :sub:`link` only if
+  the synchronizer's second stage is high after L, that is, if the first stage took ``dp_accepting`` at
+  L - T\ :sub:`link`. Otherwise the strobe, and every event up to the next facet strobe, is dropped and counted
+  in ``DROP_RESET``.
+
+The strobe is therefore dropped whenever L - S < 1030T + T\ :sub:`link` + d\ :sub:`w` + d\ :sub:`a` at the
+crossings' early delays, and taken whenever L - S >= 1031T + T\ :sub:`link` + d\ :sub:`w` + d\ :sub:`a` at their
+late delays. Each delay runs from one clock pin to the other: the data's arrival at the first stage's D pin,
+against the capturing clock's arrival at that flop, less its hold time for the early figure and plus its setup
+time for the late one. ``make check-clear-end`` measures them on the routed layout at the slow and fast
+corners. On the release 2.1 layout it gave:
+
+==========  ==================  ==================  ==================
+Corner      d\ :sub:`w` ns      d\ :sub:`a` ns      sum ns
+==========  ==================  ==================  ==================
+slow        -0.332 to 0.310     0.638 to 1.384      0.306 to 1.694
+fast        -0.184 to 0.063     0.191 to 0.495      0.006 to 0.558
+==========  ==================  ==================  ==================
+
+The interface rounds the sums out to -1.0 ns and +2.0 ns, and ``make check-clear-end`` fails a layout whose sums
+leave that range. The bounds are then 1030T + T\ :sub:`link` - 1.0 ns and 1031T + T\ :sub:`link` + 2.0 ns,
+10,309 and 10,322 ns at 100 MHz, and 9,279 and 9,291 ns at 111 MHz. Between them the window is T + 3.0 ns, 1.3
+``clk`` cycles in either grade. Release 2.1's testbench had allowed 19 cycles, because the interface gave no
+time for the end of the clear to reach the link.
+
 Speed grades
 ~~~~~~~~~~~~
 
