@@ -618,7 +618,7 @@ simulations on the final netlist. None of its outputs is kept in the repository.
      - the timing sessions
    * - Constraints of each mode
      - ``sdc/hummock_<mode>.sdc``
-     - ``write_sdc`` after reading ``constraints/<mode>.sdc``
+     - ``write_sdc -no_timestamp`` after reading ``constraints/<mode>.sdc``
      - OpenSTA on the final netlist, with no warning and no unmatched object
    * - Timing reports
      - ``timing/hummock_<mode>_<corner>.rpt``
@@ -632,6 +632,14 @@ simulations on the final netlist. None of its outputs is kept in the repository.
      - ``simulation/``
      - ``scan-shift``, ``xprop`` and ``bist-faults-netlist`` on the final netlist
      - their own pass counts
+
+``SHA256SUMS`` in ``handoff/`` lists the SHA-256 of every view that ``handoff-views`` writes, the IR
+sources and voltage files included, by path relative to the folder and sorted. It leaves out the logs, the
+working copy of the constraints and the simulations, which run later. Two hand-offs of one layout give the
+same list, because no view holds a date or anything else of the run. The hand-off stops when a view holds a
+date, a time of day, a user and host or an absolute path in its free text, a non-empty SPEF ``*DATE`` or a
+Liberty ``date``, or is of a kind that has no rule (``scripts/check_handoff_stamps.py``, with self-test cases
+in ``tests/cases/handoff_stamps/``).
 
 Each read-back stops on a missing file, an unparsed statement or any timer warning, and has
 self-test cases in ``tests/cases/handoff/`` that must fail (``handoff-selftest``). The timing models

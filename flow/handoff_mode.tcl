@@ -10,10 +10,10 @@ read_sdc $::env(SDC_FILE)
 
 # CONSTRAINTS AS APPLIED
 # The constraints do not change with the corner, so they are written once, from the slow session and before the
-# clocks are propagated.
+# clocks are propagated. OpenROAD's write_sdc dates the file unless told not to.
 if {$corner eq "slow"} {
   file mkdir $grade_dir/sdc
-  write_sdc -map_hpins $grade_dir/sdc/hummock_$mode.sdc
+  write_sdc -map_hpins -no_timestamp $grade_dir/sdc/hummock_$mode.sdc
 }
 
 # TIMING ON THE HAND-OFF PARASITICS

@@ -1,0 +1,12 @@
+// Written Fri Dec 25 09:14:29 2026
+module hummock (clk,
+    link_a_valid);
+ input clk;
+ input link_a_valid;
+
+ wire _02026_;
+ wire _20260_;
+
+ sg13g2_IOPadIn u_pad_clk (.pad(clk),
+    .p2c(_02026_));
+endmodule
