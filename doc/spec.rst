@@ -481,6 +481,7 @@ the pins see, apart from the peak picker's fixed latency in the drain (item 3).
      a token taken in phase 0) has a valid head and ``phase[1]`` low, so ``pop`` implies ``pop_may``.
 
    Every load of entry ``i`` lies inside that enable:
+
    - a first new entry at ``i`` needs ``valid`` one place below it after the shift, so ``valid[i]`` or
      ``valid[i-1]`` (or ``i = 0``);
    - a second new entry at ``i`` needs the first free place at ``i-1``, so ``valid[i-1]`` or ``valid[i-2]``
@@ -514,6 +515,7 @@ the pins see, apart from the peak picker's fixed latency in the drain (item 3).
    ``check_stage`` flip-flops, 144 more in all, and they join the scan chains. The BIST simulation of the
    final netlist must still catch every fault class with its address.
 3. **Peak picker** (``peak_pick``, -0.365 ns). The failing paths start at ``value_a``, ``half`` and ``back2``.
+
    - Feed-forward: a register stage after the term select holds ``middle``, ``term_x`` and ``term_u`` and
      keeps today's window gate (``load_a || half``). ``prev2``, ``prev3``, their gate, ``half``, ``first_q``
      and ``last_q`` are unchanged. The window sums ``value_a`` and ``value_b`` are added from the stage, and
