@@ -283,3 +283,32 @@ produce the figure.
      - none; SIGNOFF PASS with --release for both, record 20 of 20; GDS equal to the record run's
      - 895,171
      - 2026-12-25-release-2.1-signoff
+   * - record run of release 2.2 from a clean checkout (commit cd2f9fc), first attempt
+     - routed, filled, sealed GDS; own checks; hand-off views
+     - -
+     - -
+     - -
+     - -
+     - no verdict; both sign-off processes ended by the out-of-memory killer beside the release run
+     - 895,171
+     - 2026-12-25-release-2.2-signoff
+   * - record run of release 2.2, sign-off step again in the same checkout
+     - all checks
+     - +1.345 at 10 ns; +0.345 at 9.0 ns
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS for ``hummock`` and ``hummock_111``; DEF equal to release 2.1's; ``runs/signoff.csv``
+       unchanged
+     - 895,171
+     - 2026-12-25-release-2.2-signoff
+   * - release run of release 2.2 from a clean checkout (commit c153bcb)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.345 at 10 ns; +0.345 at 9.0 ns
+     - 0
+     - +0.048
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release for both, record 20 of 20; DEF, GDS and all 48 hand-off views equal to
+       the record run's
+     - 895,171
+     - 2026-12-25-release-2.2-signoff
