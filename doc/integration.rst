@@ -641,6 +641,60 @@ date, a time of day, a user and host or an absolute path in its free text, a non
 Liberty ``date``, or is of a kind that has no rule (``scripts/check_handoff_stamps.py``, with self-test cases
 in ``tests/cases/handoff_stamps/``).
 
+Release 2.2's views have these checksums, copied from ``SHA256SUMS`` of its record and release runs, which
+wrote the same file. The two grades' timing models are equal, since a model holds no clock period.
+
+::
+
+    eaab50c1d4e275efbab1d90ae951e0ea3f13b8701d57c2dab71e19439f6cb10d  gds/hummock.gds
+    906bfdefd54ffd6732bf3b765acd52c49e626a82cf1d56b9a74d5d0dd65fb7cf  gds/hummock.gds.sha256
+    9d5f971b93d5a6258476d81090c04a1ffbadac5f80dee945e085d16e69656beb  grade_100/ir/VDD_sources.txt
+    d1755875bd17b2e962b3b06c009140a4f783181d24c30ea2004ff7064e3cd1d2  grade_100/ir/VDD_voltage.csv
+    f6ad7e0941b3a4066c728317d18dd3d4ff5d6988a397c30420c7b451cc4345eb  grade_100/ir/VSS_sources.txt
+    8c6bcd670a64140ae3ed27bc9a3829a122ed016ac0ef9b3c58cd3a0ff8686f89  grade_100/ir/VSS_voltage.csv
+    38aaf92498a7c106fcda1505b8ac6a66e10f2eae675c0e664d612739d27a81c0  grade_100/ir/ir.rpt
+    301077b1ad40b52ebd6484ec8b985ab2ab86d32f0d9dcbc79a62364fe5d278e1  grade_100/lib/hummock_fast.lib
+    185166390fafe512303d4dcee9b6dd071a303277e8049f5b6d22737f9c09700d  grade_100/lib/hummock_slow.lib
+    40855ae09880666c3e97a9a19ac8df22aa74f64db88e204a3ca85010b3ed7932  grade_100/lib/hummock_typ.lib
+    9016c330bff95b9f7978e2cf41997e2bcd9d35b2e697a27bb6ee3d4f3e5e601c  grade_100/sdc/hummock_bist.sdc
+    2062a8bf26884e54d03fab744877486d976cd44acdb95d91a2907cbf65ee691f  grade_100/sdc/hummock_func.sdc
+    c47090d7441505f38cc3bdce80af8d4ff0fc7ba3d2462d42ffa587ec17a26bc0  grade_100/sdc/hummock_shift.sdc
+    d8b6ee77cb23e27aabe633e0a0dd425fb11648fbf2e48902d9c2400b77e87514  grade_100/timing/hummock_bist_fast.rpt
+    6df60bf3475d3a749df6be3a6b149f848612a2d1bfe1b9e4a87e4269116d9d0b  grade_100/timing/hummock_bist_slow.rpt
+    807eb32f5abb2920c840869f72ef6b4a69ac63bbbded54fd9c0602faf47a5d27  grade_100/timing/hummock_bist_typ.rpt
+    d8b6ee77cb23e27aabe633e0a0dd425fb11648fbf2e48902d9c2400b77e87514  grade_100/timing/hummock_func_fast.rpt
+    6df60bf3475d3a749df6be3a6b149f848612a2d1bfe1b9e4a87e4269116d9d0b  grade_100/timing/hummock_func_slow.rpt
+    807eb32f5abb2920c840869f72ef6b4a69ac63bbbded54fd9c0602faf47a5d27  grade_100/timing/hummock_func_typ.rpt
+    83bbd524386bbd7bd346feedb1941126f638875c3522d2af15110d7a54acd7c5  grade_100/timing/hummock_shift_fast.rpt
+    a8bd0951946e5875d689eae424240eed1b399dbaa28eb5cd9e7ca7c9aa97531a  grade_100/timing/hummock_shift_slow.rpt
+    f9a6f82e88ad2a6aabe379db20109eac0b56bc211fe57a4925036bb759f4309c  grade_100/timing/hummock_shift_typ.rpt
+    9d5f971b93d5a6258476d81090c04a1ffbadac5f80dee945e085d16e69656beb  grade_111/ir/VDD_sources.txt
+    9058c286346f8c72dbe754f0394b618d0e82a312fb29b30408b63a524ba953ec  grade_111/ir/VDD_voltage.csv
+    f6ad7e0941b3a4066c728317d18dd3d4ff5d6988a397c30420c7b451cc4345eb  grade_111/ir/VSS_sources.txt
+    7955b2a4e4a5076429255ecc4c9571d674642b6caea430170b6914ddd38c10fc  grade_111/ir/VSS_voltage.csv
+    db67d5d320b79b23b689ca2f315511789b2986244fd72c892b639ed0ab04480b  grade_111/ir/ir.rpt
+    301077b1ad40b52ebd6484ec8b985ab2ab86d32f0d9dcbc79a62364fe5d278e1  grade_111/lib/hummock_fast.lib
+    185166390fafe512303d4dcee9b6dd071a303277e8049f5b6d22737f9c09700d  grade_111/lib/hummock_slow.lib
+    40855ae09880666c3e97a9a19ac8df22aa74f64db88e204a3ca85010b3ed7932  grade_111/lib/hummock_typ.lib
+    210bf1f449a8c19c3358747d8187f2b53a73ce73c90e401714b3124068be2646  grade_111/sdc/hummock_bist.sdc
+    81ae188af6a5fca4ca5ca166dd42319735221de7517fb0c438c0c615032a39bb  grade_111/sdc/hummock_func.sdc
+    c47090d7441505f38cc3bdce80af8d4ff0fc7ba3d2462d42ffa587ec17a26bc0  grade_111/sdc/hummock_shift.sdc
+    814689154bab2aada4bdd375cf859cecce2fa79e3e31b5b8d4c32e97d7986ff0  grade_111/timing/hummock_bist_fast.rpt
+    ac5e32006b8dbafccc52b39eef5f3fe8533c197426a2be26016330d58117a56b  grade_111/timing/hummock_bist_slow.rpt
+    b76a8e19e0f7f7d396f37df536c7ffc14e9f3fc18f003c0f867b214f1d6189b2  grade_111/timing/hummock_bist_typ.rpt
+    814689154bab2aada4bdd375cf859cecce2fa79e3e31b5b8d4c32e97d7986ff0  grade_111/timing/hummock_func_fast.rpt
+    ac5e32006b8dbafccc52b39eef5f3fe8533c197426a2be26016330d58117a56b  grade_111/timing/hummock_func_slow.rpt
+    b76a8e19e0f7f7d396f37df536c7ffc14e9f3fc18f003c0f867b214f1d6189b2  grade_111/timing/hummock_func_typ.rpt
+    83bbd524386bbd7bd346feedb1941126f638875c3522d2af15110d7a54acd7c5  grade_111/timing/hummock_shift_fast.rpt
+    a8bd0951946e5875d689eae424240eed1b399dbaa28eb5cd9e7ca7c9aa97531a  grade_111/timing/hummock_shift_slow.rpt
+    f9a6f82e88ad2a6aabe379db20109eac0b56bc211fe57a4925036bb759f4309c  grade_111/timing/hummock_shift_typ.rpt
+    adc77f3455f85f50ea45f6a9caafeb92b507adff7eb995934d61f12cede58d02  lef/hummock.lef
+    1e274f242d854835da7b7d7be5ee8b5c3500e497eb1bd9488446495967b457bf  netlist/hummock.v
+    59720d51fee85874422f9c8b7c6ec4c5f42f75fc80a8a4aef2ddf49ec651425e  netlist/hummock_physical.v
+    7d6be0d6ae1902187e0b6e95bc18cf3ec11846f1a17923cef67a79dd3e597480  spef/hummock_fast.spef
+    eab25a53624d8109c0a0d404b9bc9efc9ea58d025527de58536c569573d7e036  spef/hummock_slow.spef
+    eff599061b08c70388d0f23331b3a9cc19ea17b2f7134b4e6d2612fb936fd5a2  spef/hummock_typ.spef
+
 Each read-back stops on a missing file, an unparsed statement or any timer warning, and has
 self-test cases in ``tests/cases/handoff/`` that must fail (``handoff-selftest``). The timing models
 leave out path exceptions given with ``-through`` or ``-to``, so the crossing bounds of ``func`` are not in
