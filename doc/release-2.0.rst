@@ -34,7 +34,7 @@ and the design review gives the cases found in it before the RTL was written (R4
      - queue gates, -0.323 ns gating setup
      - 3611154
      - ``make check-queue-gates`` (proof for every state) and its self-test; three planted faults in ``make
-       bench-faults-selftest``; eqcheck against release 1.3's RTL with this change alone: EQUIVALENT
+       bench-faults-selftest``; the equivalence check against release 1.3's RTL with this change alone: EQUIVALENT
    * - The BIST sequencer issues the check fields a cycle earlier, and each collar registers them on a gate
        opened by ``bist.en``. Compare, failing address and result keep their edges and values.
      - BIST collar ``mismatch``, -0.437 ns
