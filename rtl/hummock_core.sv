@@ -66,6 +66,7 @@ module hummock_core
   logic        rx_valid;
   logic        fifo_accept;
   logic        fifo_room;
+  logic        fifo_wr_rst_n;
   logic [15:0] drop_full_a_gray;
   logic [15:0] drop_full_b_gray;
   logic [15:0] drop_reset_a_gray;
@@ -76,8 +77,8 @@ module hummock_core
 
   link_rx u_link_rx (
     .link_clk          (link_clock),
-    .link_rst_n        (link_rst_n),
     .chip_link_rst_n   (chip_link_rst_n),
+    .wr_rst_n          (fifo_wr_rst_n),
     .a_data            (link_a_data),
     .a_valid           (link_a_valid),
     .b_data            (link_b_data),
@@ -101,6 +102,7 @@ module hummock_core
     .wr_valid     (rx_valid),
     .accept       (fifo_accept),
     .room         (fifo_room),
+    .wr_rst_n     (fifo_wr_rst_n),
     .clk          (clk),
     .dp_rst_n     (dp_rst_n),
     .dp_accepting (dp_accepting),

@@ -8,6 +8,7 @@ module link_fifo
   input  logic       wr_valid,
   output logic       accept,
   output logic       room,
+  output logic       wr_rst_n,
   input  logic       clk,
   input  logic       dp_rst_n,
   input  logic       dp_accepting,
@@ -23,7 +24,6 @@ module link_fifo
   logic either_rst_n;
   logic wr_rst_sync_n;
   logic rd_rst_sync_n;
-  logic wr_rst_n;
   logic rd_rst_n;
 
   assign either_rst_n = link_rst_n && dp_rst_n;

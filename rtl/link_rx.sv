@@ -3,8 +3,8 @@ module link_rx
   import hummock_pkg::*;
 (
   input  logic        link_clk,
-  input  logic        link_rst_n,
   input  logic        chip_link_rst_n,
+  input  logic        wr_rst_n,
   input  logic [15:0] a_data,
   input  logic        a_valid,
   input  logic [15:0] b_data,
@@ -22,7 +22,8 @@ module link_rx
 );
 
   // PAD REGISTERS
-  // These and the drop counters stay out of link_rst_n, so events at the pins are counted during a link reset.
+  // These and the drop counters are cleared by rst_n alone, so events at the pins are counted during a link or
+  // datapath reset.
   logic [15:0] a_data_q;
   logic        a_valid_q;
   logic [15:2] b_data_q;
@@ -49,10 +50,12 @@ module link_rx
   end
 
   // FACET SEEN
+  // Cleared with the FIFO's write side, whose registers give accept and room, so that no reset clears the registers
+  // that it reads without clearing it too.
   logic facet_seen;
 
-  always_ff @(posedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge link_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
       facet_seen <= 1'b0;
     end else if (!accept) begin
       facet_seen <= 1'b0;
@@ -89,6 +92,13 @@ module link_rx
   assign beat_valid = accept && (strobe || beat.a.valid || beat.b.valid);
 
   // DROP COUNTERS
+  // The link and datapath resets clear accept, room and facet_seen at once, a fixed delay after a clk edge and so at
+  // any phase of link_clk, while the counters run on through them. The decision therefore passes a register of the
+  // counters' own reset before it reaches their adders. Each of its bits settles to its value before or after the
+  // clear, with a whole cycle to resolve, and every combination adds one to one of a lane's counters or nothing.
+  logic        drop_a_q;
+  logic        drop_b_q;
+  logic        drop_for_reset_q;
   logic [15:0] full_a_count;
   logic [15:0] full_b_count;
   logic [15:0] reset_a_count;
@@ -98,10 +108,22 @@ module link_rx
   logic [15:0] reset_a_next;
   logic [15:0] reset_b_next;
 
-  assign full_a_next = full_a_count + {15'd0, event_a && full_drop};
-  assign full_b_next = full_b_count + {15'd0, event_b && full_drop};
-  assign reset_a_next = reset_a_count + {15'd0, event_a && reset_drop};
-  assign reset_b_next = reset_b_count + {15'd0, event_b && reset_drop};
+  always_ff @(posedge link_clk or negedge chip_link_rst_n) begin
+    if (!chip_link_rst_n) begin
+      drop_a_q <= 1'b0;
+      drop_b_q <= 1'b0;
+      drop_for_reset_q <= 1'b0;
+    end else begin
+      drop_a_q <= event_a && (reset_drop || full_drop);
+      drop_b_q <= event_b && (reset_drop || full_drop);
+      drop_for_reset_q <= reset_drop;
+    end
+  end
+
+  assign full_a_next = full_a_count + {15'd0, drop_a_q && !drop_for_reset_q};
+  assign full_b_next = full_b_count + {15'd0, drop_b_q && !drop_for_reset_q};
+  assign reset_a_next = reset_a_count + {15'd0, drop_a_q && drop_for_reset_q};
+  assign reset_b_next = reset_b_count + {15'd0, drop_b_q && drop_for_reset_q};
 
   always_ff @(posedge link_clk or negedge chip_link_rst_n) begin
     if (!chip_link_rst_n) begin
