@@ -135,9 +135,10 @@ testbench's ``+test=`` argument.
      - A full link FIFO or a link reset loses the facet strobe, so a whole facet is corrected with
        the previous facet's table; a lost shot strobe puts an extra shot into a pixel.
      - high
-     - With fewer than four free entries only the events of a cycle are dropped, and its strobes
-       still enter the FIFO. After a link or datapath reset, events are dropped and counted until
-       the next facet strobe.
+     - With fewer than four free entries only the events of a cycle are dropped. Three entries are
+       kept for strobes, so a strobe at least 300 ``clk`` cycles after the one before it still
+       enters the FIFO, and closer strobes may be lost while the FIFO is short of room. After a link
+       or datapath reset, events are dropped and counted until the next facet strobe.
      - ``saturate`` run (FIFO overrun with strobes, the pixel boundaries still seen); ``resets``
        run
    * - R16

@@ -404,9 +404,10 @@ We bring the chip up in this order.
 Memory test
 -----------
 
-The memory test runs on all ten SRAMs at once and takes about 35,850 ``clk`` cycles from its start, or
-359 us at 100 MHz and 323 us at 111 MHz. That is 35 operations on each of 1,024 addresses and a few cycles to enter and leave.
-The testbench, polling ``STATUS`` over SPI, sees it done after about 36,036 cycles.
+The memory test runs on all ten SRAMs at once and takes about 35,850 ``clk`` cycles from its start (the
+Hummock-HIST interface, section Memory test), or 359 us at 100 MHz and 323 us at 111 MHz. That is 35
+operations on each of 1,024 addresses and a few cycles to enter and leave. The testbench, polling
+``STATUS`` over SPI, sees it done after about 36,036 cycles.
 
 1. Write ``CONTROL`` = 0x0007, so that the link, the datapath and the return port are held in reset.
 2. Write ``BIST_CTRL`` = 0x0001. If ``BIST_CTRL[8]`` then reads 1, the start was refused because a part

@@ -160,18 +160,21 @@ The sensor fires a shot at most every 300 ``clk`` cycles and sends at most 128 e
 Under those conditions no event is lost for lack of room, and every shot is retired (its last
 increment written into the histogram) within 300 cycles of its strobe at the pins. The link has no
 flow control. When the link FIFO has fewer than four free entries, a cycle with events is dropped
-and counted in ``DROP_FULL``, but a shot or facet strobe still enters the FIFO (without the events
-of its cycle), so the datapath never loses a shot or facet boundary. Beyond the load above, which
-cycles find the FIFO short of room depends on the datapath's progress and is not specified, but every event
-dropped for it is counted.
+and counted in ``DROP_FULL``, but a shot or facet strobe that comes at least 300 ``clk`` cycles after
+the strobe before it still enters the FIFO (without the events of its cycle), so at the sensor's shot
+rate the datapath never loses a shot or facet boundary. Closer strobes may be lost while the FIFO is
+short of room. Beyond the load above, which cycles find the FIFO short of room depends on the
+datapath's progress and is not specified, but every event dropped for it is counted.
 
 Events and their fate
 ---------------------
 
 Every event seen at the pins while ``rst_n`` is high ends as exactly one bin increment (counted in
-``EVENTS_IN``) or one count in exactly one drop counter. The only exception is a link or datapath
+``EVENTS_IN``) or one count in exactly one drop counter. The exceptions are a link or datapath
 reset, which discards without count the events already inside the link FIFO and the datapath when
-it begins. The reasons are taken in this order, and the first that applies decides the counter.
+it begins, and the first three ``link_clk`` rising edges after ``rst_n`` rises, whose events may be
+discarded without count while the link receiver leaves reset. The reasons are taken in this order,
+and the first that applies decides the counter.
 
 .. list-table::
    :header-rows: 1
@@ -231,6 +234,10 @@ PIXELS * SHOTS``. Other shots are dropped (``DROP_TAIL``). A pixel closes at the
 strobe after its last shot. A facet strobe that comes before the open pixel has all its shots
 closes it early, and its header then gives the shots it received.
 
+A facet's settings are read as its facet strobe reaches the shot sequencer (under the load, within
+300 cycles of the strobe at the pins), and a write while the facet runs takes hold from its next
+strobe.
+
 Each pixel is built in one of two histogram buffers, alternately. When a pixel starts and the other
 buffer is not free, because its drain has not finished, the whole pixel is dropped: its events count
 in ``DROP_BUSY``, ``PIXELS_LOST_BUSY`` counts the pixel, and the next pixel tries again.
@@ -241,9 +248,10 @@ Returns
 -------
 
 When every increment of a closed pixel has been written, the pixel is drained. If a drain is in
-progress the closed pixel waits for it. Draining reads and clears the whole buffer in 2,048 to 2,400
-cycles, whatever the return port does. A drained pixel sends one header and then 32 column returns,
-in elevation order 0 to 31. If the return FIFO lacks room for all 33 returns when the drain starts,
+progress the closed pixel waits for it, and its own drain starts within 16 cycles of the release of
+the buffer being drained. Draining reads and clears the whole buffer in 2,048 to 2,400 cycles,
+whatever the return port does. A drained pixel sends one header and then 32 column returns, in
+elevation order 0 to 31. If the return FIFO lacks room for all 33 returns when the drain starts,
 the pixel is still drained and cleared, but it sends nothing and counts in ``PIXELS_LOST_RETURN``.
 
 A return is 64 bits, sent as eight bytes, bits [63:56] first. ``ret_last`` is high with the eighth.
@@ -264,7 +272,8 @@ Header:
    * - [50:45]
      - shots received by the pixel, 1 to 32
    * - [44:37]
-     - pixels lost since the previous header (both reasons), saturating at 255
+     - pixels lost (both reasons) from the drain start of the previous header's pixel to this
+       pixel's, saturating at 255. A datapath reset or ``rst_n`` clears the count.
    * - [36]
      - buffer that held the pixel
    * - [35:0]
@@ -305,7 +314,7 @@ Return port
 ~~~~~~~~~~~
 
 ``ret_data``, ``ret_valid`` and ``ret_last`` are low while ``rst_n`` is low and stay low until the first
-byte after it. Between returns ``ret_data`` keeps the last byte sent.
+byte after it. Whenever ``ret_valid`` is low, ``ret_data`` keeps the last byte sent.
 
 ``ret_clk`` is ``clk`` forwarded, so the port sends at most one byte every 10 ns in the 100 MHz grade
 and every 9.0 ns in the 111 MHz grade, and the receiver samples and drives ``ret_ready`` at that clock.
@@ -388,6 +397,10 @@ frame. A write takes effect at most 12 ``clk`` cycles after the 32nd rising edge
 ``spi_cs_n`` rises half a period after that edge. A frame with fewer than 32 rising edges writes
 nothing. ``spi_cs_n`` must stay high for at least one ``spi_sclk`` period between frames.
 ``spi_cs_n`` high resets the frame logic, and nothing else.
+
+The frame logic keeps shifting through ``rst_n``. A write frame whose 32nd rising edge comes while
+``rst_n`` is low, or at one of the first two ``spi_sclk`` rising edges after it rises, is lost. One
+whose 32nd edge is the fourth after the rise or later lands, and at the third either.
 
 Status byte
 ~~~~~~~~~~~
@@ -473,7 +486,7 @@ counter keeps the increments of its own cycle. Counters and every other register
      - ``BIST_CTRL``
      - RW
      - 0
-     - write [0] = 1 starts BIST; [8] reads 1 if the last start was refused
+     - write [0] = 1 starts BIST, and [0] reads 0. [8] reads 1 if the last start was refused
    * - 0x08
      - ``BIST_FAIL``
      - R
@@ -595,11 +608,13 @@ Resets
    * - ``rst_n`` low
      - everything
      - 8 periods of ``link_clk`` (80 ns)
-     - as after a datapath reset; every register at its reset value
+     - as after a datapath reset, with every register at its reset value. The link receiver leaves
+       reset within three ``link_clk`` rising edges.
    * - ``CONTROL[0]`` link reset
      - link receiver and link FIFO (both sides)
      - 64 periods of ``link_clk`` (640 ns)
-     - events are dropped (``DROP_RESET``) until the next facet strobe
+     - events are dropped (``DROP_RESET``) until the next facet strobe, and shot strobes still count
+       in the facet in progress
    * - ``CONTROL[1]`` datapath reset
      - link FIFO (both sides), facet correction and caches, shot sequencer, queues, banks and
        readout
@@ -662,11 +677,13 @@ samples the strobe, both at the pins. T is the ``clk`` period and T\ :sub:`link`
 Memory test
 -----------
 
-BIST tests all ten SRAMs through their BIST ports, in about 37,000 cycles. A write of 1 to
+BIST tests all ten SRAMs through their BIST ports, in about 35,850 cycles. A write of 1 to
 ``BIST_CTRL[0]`` starts it only while the link, the datapath and the return port are all held in
 reset by ``CONTROL``. Otherwise the start is refused, ``BIST_CTRL[8]`` is set and nothing else
-changes. When BIST ends, ``STATUS`` shows it done and failed or not, ``BIST_FAIL`` has a flag per
-SRAM, and ``BIST_ADDR`` gives the first failing address of the SRAM that ``BIST_SELECT`` names.
+changes. While it runs, BIST holds the link, the datapath and the return port in reset whatever
+``CONTROL`` holds, so a write that clears ``CONTROL`` takes effect when BIST ends. At the end,
+``STATUS`` shows it done and failed or not, ``BIST_FAIL`` has a flag per SRAM, and ``BIST_ADDR``
+gives the first failing address of the SRAM that ``BIST_SELECT`` names.
 BIST overwrites the facet table and the return FIFO, so it clears ``TABLE_LOADED`` and the return
 FIFO's pointers. Events are then dropped (``DROP_TABLE``) until the host writes the table again and
 sets ``TABLE_LOADED``.

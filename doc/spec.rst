@@ -832,8 +832,8 @@ stuck cells. The backgrounds make every pair of data bits differ, so a bridge be
 lines shows as a mismatch. The two-port FIFO is tested through both ports. A central sequencer
 broadcasts address, operation and background, and each SRAM's collar makes its data, compares its
 output and keeps a fail flag and the first failing address. All ten SRAMs run together over 1,024
-addresses, and the small ones ignore the addresses they lack: 35 operations an address give about
-36,000 cycles.
+addresses, and the small ones ignore the addresses they lack. The 35 operations an address and a few
+cycles to enter and leave give the length that the Hummock-HIST interface states (section Memory test).
 
 Floorplan
 ---------
