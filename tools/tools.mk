@@ -55,11 +55,11 @@ endef
 equivalence: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
 	$(call prove,place,$(BUILD_DIR)/place.v,$(RTL_FILES))
 
-# The netlists against release 2.0's function, the RTL of its last RTL commit: the synthesized one and the placed,
-# stitched one. Later timing changes to the RTL must keep that function. Release 2.0's peak picker moved the
-# returns by a cycle, so the proof against release 1.3's function (commit 5166351) no longer passes. The RTL is
-# taken from its commit, which a shallow clone lacks until it is fetched.
-FROZEN_RTL_COMMIT = 3611154
+# The netlists against release 2.3's function, the RTL of its last RTL commit: the synthesized one and the placed,
+# stitched one. Later timing changes to the RTL must keep that function. Release 2.3's link receiver counts a dropped
+# event a link cycle later, so the proof against release 2.0's function (commit 3611154) no longer passes. The RTL
+# is taken from its commit, which a shallow clone lacks until it is fetched.
+FROZEN_RTL_COMMIT = 16abdb2
 FROZEN_DIR = $(BUILD_DIR)/frozen_rtl
 equivalence-frozen: $(BUILD_DIR)/place.v $(BUILD_DIR)/synth.v tools/eqcheck.yaml.in
 	git rev-parse -q --verify $(FROZEN_RTL_COMMIT)^{commit} > /dev/null || git fetch -q --unshallow \
