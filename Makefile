@@ -14,7 +14,7 @@ include Makefile.handoff
 
 # CI
 test: tools-check function place report-place equivalence early check-floorplan check-floorplan-selftest \
-      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gds-stamps-selftest check-handoff-stamps-selftest check-gated-selftest checks bench-faults-selftest bench-111
+      check-constraints-selftest check-scan-heads-selftest check-cells-selftest check-gds-stamps-selftest check-handoff-stamps-selftest check-gated-selftest checks bench-faults-selftest bench-checks bench-111
 
 # FUNCTION
 function:

@@ -354,8 +354,12 @@ module hummock_tb;
   int shot_cycles = -1;
   int drain_cycles = -1;
   int peak_lost_events = -1;
+  event run_end;                      // checkers bound into the bench report on it
 
+  // The verdict waits 1 ns, so that a bound checker's last errors count.
   task automatic finish_run();
+    -> run_end;
+    #1;
     model.room_finish();
     if (shot_cycles >= 0) $display("FIGURE shot_cycles %0d", shot_cycles);
     if (drain_cycles >= 0) $display("FIGURE drain_cycles %0d", drain_cycles);
@@ -2638,7 +2642,8 @@ module hummock_tb;
   endtask
 
   // rst_n low for 8 link periods, alone or while CONTROL holds every part and a write frame is under way. An ID
-  // read starts as rst_n rises, and the link carries a facet strobe and events from the first beat after it.
+  // read starts as rst_n rises, and the link carries a facet strobe and events from the first beat after it. A
+  // second strobe follows once the FIFO's write side has left reset, while the buffers are still cleared.
   task automatic chip_reset_case(int stage, bit together);
     real last_ns;
     bit [15:0] status;
@@ -2668,6 +2673,10 @@ module hummock_tb;
       begin
         bit [15:0] events[$];
         repeat (7) events.push_back(event_word(0, $urandom % 512));
+        link_shot_events(1, 0, events, 0);
+        link_idle(6);
+        events.delete();
+        repeat (3) events.push_back(event_word(0, $urandom % 512));
         link_shot_events(1, 0, events, 0);
         link_idle(1);
       end
