@@ -6,9 +6,9 @@ the kit's Liberty and LEF figures. No simulation or layout was run for
 the review. A second reading of the plan added cases R14 to R19, and a review of the landed layout and scripts added R20 to R25, the area recovery of release 1.1 added R26 to R30, the review of release 1.2's clock gating plan added R31 to R35, the review of release 1.3's metal-only ECO added R36 to R39 (whose make targets are those of release 1.3's commit
 8068f31), the review of release 2.0's 111 MHz grade added R40 to R43, the review of the changes after the 9.0 ns trial
 added R44 to R47 (review cases 27 to 30), a reading of the specification's section Release 2.0 timing
-changes against the RTL, by one reviewer who had no part in it, added R48 to R56, a reading of release
-2.0's testbench against the requirements' reset cases added R57 and R58, and a reading of release 2.1's
-interface against the outcomes that its testbench accepts added R59. Each row gives the failing case, its
+changes against the RTL added R48 to R56, a reading of release 2.0's testbench against the requirements' reset
+cases added R57 and R58, a reading of release 2.1's interface against the outcomes that its testbench accepts
+added R59, and a reading of release 2.2's RTL for registers that read another reset's registers added R60. Each row gives the failing case, its
 severity, the change made, and the testbench run or flow step that shows it. Runs are named as the
 testbench's ``+test=`` argument.
 
@@ -541,3 +541,21 @@ testbench's ``+test=`` argument.
      - ``resets`` run, phase "facet strobes at the end of a buffer clear", at both grades; ``make
        check-clear-end`` and its self-test (in ``make signoff``), which hold the layout's crossing delays to
        the interface's margins
+   * - R60
+     - The lane drop counters run on ``rst_n`` alone, but their next value was made from ``facet_seen``,
+       ``accept`` and ``room``, which a link or datapath reset clears from a ``clk`` register at any phase of
+       ``link_clk``. A clear in the setup and hold window of an edge with an event on a lane can store a mix of
+       the old and new count, up to 32,768 off in ``DROP_RESET`` or ``DROP_FULL`` until ``rst_n``. A run
+       without delays never shows it.
+     - high
+     - The drop decision passes three registers of the counters' reset before their adders, so each lane's
+       counter gains one or nothing at every edge, a link cycle later than before. ``facet_seen`` takes the
+       FIFO write side's reset, which clears ``accept`` and ``room``. The other registers that read another
+       reset's registers were read for the same fault: in ``clk`` every reset but ``rst_n`` asserts from a
+       ``clk`` register, the FIFO's write side and its synchronizers share one reset, the FIFO's entries are
+       read only after a later write, and the SPI frame logic's reset is ``spi_cs_n``, which the interface
+       times against ``spi_sclk`` like the data.
+     - a checker bound into the RTL runs (``make bench-checks``, in CI): the counters' next values may move
+       only at an edge of the receiver's clock, and ``accept`` only there or under the write reset with
+       ``facet_seen``; ``resets`` and ``powerup`` runs at both grades. The planted faults
+       ``drop_decision_unregistered`` and ``facet_seen_chip_reset`` fail the ``resets`` run at both grades

@@ -362,6 +362,15 @@ Either the link or the datapath reset resets both sides of the link FIFO, and ea
 only after it has seen the other's pointer at zero. The effects and minimum lengths of every reset
 are in the Hummock-HIST interface, section Resets.
 
+The link receiver's pad registers and lane drop counters run on ``rst_n`` alone, so that they count the events
+of a link or datapath reset. Those resets assert from ``clk`` registers, at any phase of ``link_clk``, and clear
+``facet_seen``, ``accept`` and ``room``, from which the drop decision is made. The decision therefore passes a
+register of the counters' reset before it reaches their adders: each of its bits settles to its value before or
+after the clear, with a cycle to resolve, and each lane's counter gains one or nothing at every edge.
+``facet_seen`` is cleared with the FIFO's write side, whose registers give ``accept`` and ``room``. Every other
+register that reads a register of another reset either shares its clock with that reset's source, or reads it
+through a synchronizer, or, as the FIFO's entries, is read only after a later write.
+
 The ``ret_ready`` round trip leaves no room for a same-edge decision at 10 ns. The pad's 3.4 ns into 5 pF,
 the 4.0 ns input delay, the input pad and the margins leave 0.2 to 0.3 ns, while a gate after the pad
 needs 0.5 to 0.7 ns. ``ret_ready`` therefore goes straight into a flop, and it grants the byte two
