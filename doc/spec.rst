@@ -409,13 +409,13 @@ crossings' early delays, and taken whenever L - S >= 1031T + T\ :sub:`link` + d\
 late delays. Each delay runs from one clock pin to the other: the data's arrival at the first stage's D pin,
 against the capturing clock's arrival at that flop, less its hold time for the early figure and plus its setup
 time for the late one. ``make check-clear-end`` measures them on the routed layout at the slow and fast
-corners. On the release 2.1 layout it gave:
+corners. On the release 2.3 layout it gave:
 
 ==========  ==================  ==================  ==================
 Corner      d\ :sub:`w` ns      d\ :sub:`a` ns      sum ns
 ==========  ==================  ==================  ==================
-slow        -0.332 to 0.310     0.638 to 1.384      0.306 to 1.694
-fast        -0.184 to 0.063     0.191 to 0.495      0.006 to 0.558
+slow        -0.620 to 0.036     0.455 to 1.182      -0.164 to 1.218
+fast        -0.310 to -0.042    0.177 to 0.474      -0.133 to 0.432
 ==========  ==================  ==================  ==================
 
 The interface rounds the sums out to -1.0 ns and +2.0 ns, and ``make check-clear-end`` fails a layout whose sums
