@@ -513,7 +513,7 @@ Power
 -----
 
 The figures below come from release 1.2's record run (run record "Register clock gating (release 1.2)") and
-release 2.0's record run at each grade (run record "Release 2.0 sign-off"). Power is taken at the typical
+release 2.3's record run at each grade (run record "Release 2.3 sign-off"). Power is taken at the typical
 corner in the functional mode, over the 18.0 us window of the sustained workload. That workload keeps the
 link at two events a link cycle over all columns while the previous pixel drains, as the Hummock-HIST
 specification, section Power, describes.
@@ -524,13 +524,13 @@ specification, section Power, describes.
    * - figure
      - release 1.1
      - release 1.2
-     - release 2.0, 100 MHz
-     - release 2.0, 111 MHz
+     - release 2.3, 100 MHz
+     - release 2.3, 111 MHz
    * - total power (goal)
      - 120.7 mW
      - 102.8 mW
-     - 102.0 mW (106)
-     - 103.5 mW (118)
+     - 102.7 mW (106)
+     - 104.3 mW (118)
    * - SRAMs
      - 62.8 mW
      - 62.8 mW
@@ -544,8 +544,8 @@ specification, section Power, describes.
    * - clock trees and clock gates
      - 12.7 mW
      - 9.9 mW
-     - 8.0 mW
-     - 8.6 mW
+     - 8.7 mW
+     - 9.4 mW
    * - pads
      - 8.5 mW
      - 8.5 mW
@@ -559,22 +559,21 @@ specification, section Power, describes.
    * - static drop, VDD
      - 16.1 mV (1.34%)
      - 13.1 mV (1.09%)
-     - 14.3 mV (1.19%) on the worse rail
-     - 14.8 mV (1.23%) on the worse rail
+     - 12.9 mV (1.08%)
+     - 13.3 mV (1.11%)
    * - static drop, VSS
      - 12.3 mV (1.02%)
      - 10.0 mV (0.83%)
-     - at most the above
-     - at most the above
+     - 9.8 mV (0.82%)
+     - 10.0 mV (0.83%)
 
 The SRAM accesses, which take most of the power, follow the link's events, and the link runs at 10 ns in both
-grades. At 111 MHz only the clocked part grows, and the total rises by 1.5 mW. Release 2.0's sign-off gives
-the worse rail's drop alone.
+grades. At 111 MHz only the clocked part grows, and the total rises by 1.6 mW.
 
 The specification's limit on static drop is 1.6% per rail at this workload. The drop is computed with
 ideal supplies at the six VDD and six VSS pads and leaves out the pads' own current. IOVDD and IOVSS were
 not analysed. Activity comes from a simulation without cell delays, so glitch power is not included.
-Leakage is 0.06 mW of the total. Most registers take their clock through a gate (the plan, section Register
+Leakage is 0.05 mW of the total. Most registers take their clock through a gate (the plan, section Register
 clock gates), so the power follows the traffic more closely than in release 1.1: with the link idle, the link
 FIFO entries and the bank queue entries take no clock edge. Power at other loads was not measured.
 
