@@ -312,3 +312,33 @@ produce the figure.
        the record run's
      - 895,171
      - 2026-12-25-release-2.2-signoff
+   * - layout of release 2.3's RTL (commit 16abdb2) in the working checkout, sign-off's slack and electrical
+       checks alone
+     - routed, filled, sealed GDS
+     - +1.614 at 10 ns; +0.614 at 9.0 ns
+     - 0
+     - +0.051 (the flow's +0.059)
+     - not reported; router and its checker clean
+     - none in slack and electrical
+     - 906,609
+     - 2026-12-25-release-2.3-signoff
+   * - record run of release 2.3 from a clean checkout (commit dbe0289)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.614 at 10 ns; +0.614 at 9.0 ns
+     - 0
+     - +0.051
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS for ``hummock`` and ``hummock_111``; DEF equal to the working checkout's; new figures
+       in ``runs/signoff.csv``
+     - 906,609
+     - 2026-12-25-release-2.3-signoff
+   * - release run of release 2.3 from a clean checkout (commit f04e29e)
+     - routed, filled, sealed GDS; hand-off views; all checks
+     - +1.614 at 10 ns; +0.614 at 9.0 ns
+     - 0
+     - +0.051
+     - not reported; router and its checker clean
+     - none; SIGNOFF PASS with --release for both, record 20 of 20; DEF, GDS and all 48 hand-off views equal to
+       the record run's
+     - 906,609
+     - 2026-12-25-release-2.3-signoff
