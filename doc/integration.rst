@@ -641,59 +641,59 @@ date, a time of day, a user and host or an absolute path in its free text, a non
 Liberty ``date``, or is of a kind that has no rule (``scripts/check_handoff_stamps.py``, with self-test cases
 in ``tests/cases/handoff_stamps/``).
 
-Release 2.2's views have these checksums, copied from ``SHA256SUMS`` of its record and release runs, which
+Release 2.3's views have these checksums, copied from ``SHA256SUMS`` of its record and release runs, which
 wrote the same file. The two grades' timing models are equal, since a model holds no clock period.
 
 ::
 
-    eaab50c1d4e275efbab1d90ae951e0ea3f13b8701d57c2dab71e19439f6cb10d  gds/hummock.gds
-    906bfdefd54ffd6732bf3b765acd52c49e626a82cf1d56b9a74d5d0dd65fb7cf  gds/hummock.gds.sha256
+    b18b8d9e8274f917b4d0d88044053aa204f0e67773664a2ae429759c44a86f3f  gds/hummock.gds
+    552d15737db3a2ed41a6df8f5589a65e7bf37136ae768609eca8f815f46d421b  gds/hummock.gds.sha256
     9d5f971b93d5a6258476d81090c04a1ffbadac5f80dee945e085d16e69656beb  grade_100/ir/VDD_sources.txt
-    d1755875bd17b2e962b3b06c009140a4f783181d24c30ea2004ff7064e3cd1d2  grade_100/ir/VDD_voltage.csv
+    a98258c9e7338bc91f5441996d0195d3ae674fdebc27ced72e1e233ca1fae58c  grade_100/ir/VDD_voltage.csv
     f6ad7e0941b3a4066c728317d18dd3d4ff5d6988a397c30420c7b451cc4345eb  grade_100/ir/VSS_sources.txt
-    8c6bcd670a64140ae3ed27bc9a3829a122ed016ac0ef9b3c58cd3a0ff8686f89  grade_100/ir/VSS_voltage.csv
-    38aaf92498a7c106fcda1505b8ac6a66e10f2eae675c0e664d612739d27a81c0  grade_100/ir/ir.rpt
-    301077b1ad40b52ebd6484ec8b985ab2ab86d32f0d9dcbc79a62364fe5d278e1  grade_100/lib/hummock_fast.lib
-    185166390fafe512303d4dcee9b6dd071a303277e8049f5b6d22737f9c09700d  grade_100/lib/hummock_slow.lib
-    40855ae09880666c3e97a9a19ac8df22aa74f64db88e204a3ca85010b3ed7932  grade_100/lib/hummock_typ.lib
-    9016c330bff95b9f7978e2cf41997e2bcd9d35b2e697a27bb6ee3d4f3e5e601c  grade_100/sdc/hummock_bist.sdc
-    2062a8bf26884e54d03fab744877486d976cd44acdb95d91a2907cbf65ee691f  grade_100/sdc/hummock_func.sdc
-    c47090d7441505f38cc3bdce80af8d4ff0fc7ba3d2462d42ffa587ec17a26bc0  grade_100/sdc/hummock_shift.sdc
-    d8b6ee77cb23e27aabe633e0a0dd425fb11648fbf2e48902d9c2400b77e87514  grade_100/timing/hummock_bist_fast.rpt
-    6df60bf3475d3a749df6be3a6b149f848612a2d1bfe1b9e4a87e4269116d9d0b  grade_100/timing/hummock_bist_slow.rpt
-    807eb32f5abb2920c840869f72ef6b4a69ac63bbbded54fd9c0602faf47a5d27  grade_100/timing/hummock_bist_typ.rpt
-    d8b6ee77cb23e27aabe633e0a0dd425fb11648fbf2e48902d9c2400b77e87514  grade_100/timing/hummock_func_fast.rpt
-    6df60bf3475d3a749df6be3a6b149f848612a2d1bfe1b9e4a87e4269116d9d0b  grade_100/timing/hummock_func_slow.rpt
-    807eb32f5abb2920c840869f72ef6b4a69ac63bbbded54fd9c0602faf47a5d27  grade_100/timing/hummock_func_typ.rpt
-    83bbd524386bbd7bd346feedb1941126f638875c3522d2af15110d7a54acd7c5  grade_100/timing/hummock_shift_fast.rpt
-    a8bd0951946e5875d689eae424240eed1b399dbaa28eb5cd9e7ca7c9aa97531a  grade_100/timing/hummock_shift_slow.rpt
-    f9a6f82e88ad2a6aabe379db20109eac0b56bc211fe57a4925036bb759f4309c  grade_100/timing/hummock_shift_typ.rpt
+    90dc083324aa76050d6b88e7f760d3b684df75931b2c605ba46dbb7e507b9421  grade_100/ir/VSS_voltage.csv
+    b8402eae763f58ecca7e223de36e556e530a6bdc84c90696582c5ae86c4dafc4  grade_100/ir/ir.rpt
+    d74152385d8cf387155d674ca062c48ad68b662ea55c05d54078b50939cf9fdf  grade_100/lib/hummock_fast.lib
+    485546f48b5727434066c8a22b53d86fd8652c8e449f22c17e253a02501bf04a  grade_100/lib/hummock_slow.lib
+    6af61f0804440743fe896657e2cb0e77abbd11bff124e2889fe917892df72b77  grade_100/lib/hummock_typ.lib
+    1046d1fd2744ee34850af023d6af269c3ba19f0ac17f24df303c260fcb2b7671  grade_100/sdc/hummock_bist.sdc
+    1ac5a9f1e8697d3ece4a549426fac7dc624f69e5ff65b6c1fd2f3ada34b58744  grade_100/sdc/hummock_func.sdc
+    b2111d509758beb44272bef72b40e546701aa0357dd6b6a40da2f3727ebcbb8a  grade_100/sdc/hummock_shift.sdc
+    fbafee5e018b9c4d0e41971644ac2e012fc50669b18a7da891b306e02416bdb4  grade_100/timing/hummock_bist_fast.rpt
+    148e202be37115338158e8e40feb967227320b6473984a7169fa18a3bc1e5c4e  grade_100/timing/hummock_bist_slow.rpt
+    a5938fc5e7d4f3e43520a4a793ef318f1d5dcd398aecbaed56c62599f67706e9  grade_100/timing/hummock_bist_typ.rpt
+    fbafee5e018b9c4d0e41971644ac2e012fc50669b18a7da891b306e02416bdb4  grade_100/timing/hummock_func_fast.rpt
+    148e202be37115338158e8e40feb967227320b6473984a7169fa18a3bc1e5c4e  grade_100/timing/hummock_func_slow.rpt
+    a5938fc5e7d4f3e43520a4a793ef318f1d5dcd398aecbaed56c62599f67706e9  grade_100/timing/hummock_func_typ.rpt
+    5b21801342c37f7b07c6db76087706261045dc1e48dc3ee2a0ca748da2b16614  grade_100/timing/hummock_shift_fast.rpt
+    4b8e6bee0f5e23ad1d4f118d261d4db0cffe00b61c6b181ab98db8ecc15a6d0e  grade_100/timing/hummock_shift_slow.rpt
+    4edd8b39b4c5e5d09d642f94eb4ffecb05328b95b7d973474e0b8c3dc43ea4d6  grade_100/timing/hummock_shift_typ.rpt
     9d5f971b93d5a6258476d81090c04a1ffbadac5f80dee945e085d16e69656beb  grade_111/ir/VDD_sources.txt
-    9058c286346f8c72dbe754f0394b618d0e82a312fb29b30408b63a524ba953ec  grade_111/ir/VDD_voltage.csv
+    822abc1a037dca38c9cb98e2b8830638da06eeeaa7a0fda2f9117de5352a45a8  grade_111/ir/VDD_voltage.csv
     f6ad7e0941b3a4066c728317d18dd3d4ff5d6988a397c30420c7b451cc4345eb  grade_111/ir/VSS_sources.txt
-    7955b2a4e4a5076429255ecc4c9571d674642b6caea430170b6914ddd38c10fc  grade_111/ir/VSS_voltage.csv
-    db67d5d320b79b23b689ca2f315511789b2986244fd72c892b639ed0ab04480b  grade_111/ir/ir.rpt
-    301077b1ad40b52ebd6484ec8b985ab2ab86d32f0d9dcbc79a62364fe5d278e1  grade_111/lib/hummock_fast.lib
-    185166390fafe512303d4dcee9b6dd071a303277e8049f5b6d22737f9c09700d  grade_111/lib/hummock_slow.lib
-    40855ae09880666c3e97a9a19ac8df22aa74f64db88e204a3ca85010b3ed7932  grade_111/lib/hummock_typ.lib
-    210bf1f449a8c19c3358747d8187f2b53a73ce73c90e401714b3124068be2646  grade_111/sdc/hummock_bist.sdc
-    81ae188af6a5fca4ca5ca166dd42319735221de7517fb0c438c0c615032a39bb  grade_111/sdc/hummock_func.sdc
-    c47090d7441505f38cc3bdce80af8d4ff0fc7ba3d2462d42ffa587ec17a26bc0  grade_111/sdc/hummock_shift.sdc
-    814689154bab2aada4bdd375cf859cecce2fa79e3e31b5b8d4c32e97d7986ff0  grade_111/timing/hummock_bist_fast.rpt
-    ac5e32006b8dbafccc52b39eef5f3fe8533c197426a2be26016330d58117a56b  grade_111/timing/hummock_bist_slow.rpt
-    b76a8e19e0f7f7d396f37df536c7ffc14e9f3fc18f003c0f867b214f1d6189b2  grade_111/timing/hummock_bist_typ.rpt
-    814689154bab2aada4bdd375cf859cecce2fa79e3e31b5b8d4c32e97d7986ff0  grade_111/timing/hummock_func_fast.rpt
-    ac5e32006b8dbafccc52b39eef5f3fe8533c197426a2be26016330d58117a56b  grade_111/timing/hummock_func_slow.rpt
-    b76a8e19e0f7f7d396f37df536c7ffc14e9f3fc18f003c0f867b214f1d6189b2  grade_111/timing/hummock_func_typ.rpt
-    83bbd524386bbd7bd346feedb1941126f638875c3522d2af15110d7a54acd7c5  grade_111/timing/hummock_shift_fast.rpt
-    a8bd0951946e5875d689eae424240eed1b399dbaa28eb5cd9e7ca7c9aa97531a  grade_111/timing/hummock_shift_slow.rpt
-    f9a6f82e88ad2a6aabe379db20109eac0b56bc211fe57a4925036bb759f4309c  grade_111/timing/hummock_shift_typ.rpt
+    3465b9d9b19ddbe4d246d4b091edf417392a9346420ccd0f8cc222099abfa10f  grade_111/ir/VSS_voltage.csv
+    0dbf6bcf7eba74d62cb6d09948a29e0740862ccc53d9c9bca90acf5d172bf3c3  grade_111/ir/ir.rpt
+    d74152385d8cf387155d674ca062c48ad68b662ea55c05d54078b50939cf9fdf  grade_111/lib/hummock_fast.lib
+    485546f48b5727434066c8a22b53d86fd8652c8e449f22c17e253a02501bf04a  grade_111/lib/hummock_slow.lib
+    6af61f0804440743fe896657e2cb0e77abbd11bff124e2889fe917892df72b77  grade_111/lib/hummock_typ.lib
+    bc008f500c36fe7141a06d4919395c0cc7ee85254a907d000cf3224b1733c9e0  grade_111/sdc/hummock_bist.sdc
+    c41bb9cefd3de46cbe9c5334abbe61e24cc25098b415f8e7a56aa6e3eef9aa73  grade_111/sdc/hummock_func.sdc
+    b2111d509758beb44272bef72b40e546701aa0357dd6b6a40da2f3727ebcbb8a  grade_111/sdc/hummock_shift.sdc
+    70eb60ac76817594c3fa63fddce3e729d396fc0a8a51a5acf3a6f7a12ed242e0  grade_111/timing/hummock_bist_fast.rpt
+    5214df902514877c5232d9cecb6bab97d5a0a34d77eac15294cea2fef95788cb  grade_111/timing/hummock_bist_slow.rpt
+    7883b78a800cb0b141597e1ab12625c0eb964237919d9f320a3084cc7fe43599  grade_111/timing/hummock_bist_typ.rpt
+    70eb60ac76817594c3fa63fddce3e729d396fc0a8a51a5acf3a6f7a12ed242e0  grade_111/timing/hummock_func_fast.rpt
+    5214df902514877c5232d9cecb6bab97d5a0a34d77eac15294cea2fef95788cb  grade_111/timing/hummock_func_slow.rpt
+    7883b78a800cb0b141597e1ab12625c0eb964237919d9f320a3084cc7fe43599  grade_111/timing/hummock_func_typ.rpt
+    5b21801342c37f7b07c6db76087706261045dc1e48dc3ee2a0ca748da2b16614  grade_111/timing/hummock_shift_fast.rpt
+    4b8e6bee0f5e23ad1d4f118d261d4db0cffe00b61c6b181ab98db8ecc15a6d0e  grade_111/timing/hummock_shift_slow.rpt
+    4edd8b39b4c5e5d09d642f94eb4ffecb05328b95b7d973474e0b8c3dc43ea4d6  grade_111/timing/hummock_shift_typ.rpt
     adc77f3455f85f50ea45f6a9caafeb92b507adff7eb995934d61f12cede58d02  lef/hummock.lef
-    1e274f242d854835da7b7d7be5ee8b5c3500e497eb1bd9488446495967b457bf  netlist/hummock.v
-    59720d51fee85874422f9c8b7c6ec4c5f42f75fc80a8a4aef2ddf49ec651425e  netlist/hummock_physical.v
-    7d6be0d6ae1902187e0b6e95bc18cf3ec11846f1a17923cef67a79dd3e597480  spef/hummock_fast.spef
-    eab25a53624d8109c0a0d404b9bc9efc9ea58d025527de58536c569573d7e036  spef/hummock_slow.spef
-    eff599061b08c70388d0f23331b3a9cc19ea17b2f7134b4e6d2612fb936fd5a2  spef/hummock_typ.spef
+    b29fd07cc86a5c98883565b9977be731449c95aabd7988ca9ec92f782fb685b3  netlist/hummock.v
+    0803c164cf81d8e1577b67aae6a3a6fb57ea1a91617ee3c4b9b5b663a6cfbe23  netlist/hummock_physical.v
+    9990a77259355e78b869c76e8a9356e02a6d4aa8c4fd6c9ecd40357e3a5f91dc  spef/hummock_fast.spef
+    e96efbe5176e718620d5e016507cd9649814eccf4995a7c670cf7fb25ebb0c01  spef/hummock_slow.spef
+    73f4586a8faa5746a7ef080fe763021343d56754dca14d65c3a8611eb7a8aea9  spef/hummock_typ.spef
 
 Each read-back stops on a missing file, an unparsed statement or any timer warning, and has
 self-test cases in ``tests/cases/handoff/`` that must fail (``handoff-selftest``). The timing models
