@@ -159,3 +159,7 @@ What stays open
 - Release 1.1's target of at most 6,000 repair cells is still missed (6,871 repair and hold cells).
 - Design review R5 gives the plan's memory test of 34,816 cycles, which the design's 35 operations an address
   replaced.
+- Two of the new statements rest on a reading of the RTL, not on a run: a waiting pixel's drain starts within
+  16 cycles of the buffer's release, and a strobe 300 ``clk`` cycles after the one before enters a FIFO short
+  of room. No testbench case checks either bound. The memory test's length was counted in a simulation of the
+  sequencer alone, which is not kept.
