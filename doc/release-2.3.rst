@@ -162,5 +162,5 @@ What stays open
 - Two of the new statements rest on a reading of the RTL, not on a run: a waiting pixel's drain starts within
   16 cycles of the buffer's release, and a strobe 300 ``clk`` cycles after the one before enters a FIFO short
   of room. The ``saturate`` run sends shot strobes 250 link cycles apart into a full FIFO and loses none, but no
-  case probes the spacing at which strobes start to be lost, nor the 16-cycle bound. The memory test's length was counted in a simulation of the
-  sequencer alone, which is not kept.
+  case probes the spacing at which strobes start to be lost, nor the 16-cycle bound. The memory test's length
+  was counted in a simulation of the sequencer alone, which is not kept.
